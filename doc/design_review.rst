@@ -1,0 +1,147 @@
+.. ============================================================================
+.. design_review.rst    faults found in the plan and their fixes
+.. ============================================================================
+
+==========================
+fayette_lin design review
+==========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviews that took no part in
+writing it and worked concrete cases through it. A second review of the plan
+followed with three more cases (11 to 13). Every case below held against the
+plan as it then stood, and the specification carries its fix. The last column
+names the bench run (fayette_lin testbench, run name) or the flow run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Row parameters read when a slot filled and sent through one register
+       per lane reach S2 after the row's first beat. With calibration two
+       rows ahead, the third slot's set overwrote the second's and a whole
+       row ran on another head's parameters.
+     - high
+     - Each slot keeps its own set, read at its first calibration beat. The
+       next set goes to the lanes only after the current row's first beat has
+       passed S1, and `pix_tready` waits until the slot is armed
+       (specification, section 7).
+     - workload, cal_ahead
+   * - 2
+     - A ready computed from the state before the edge admits one beat after
+       the last credit, and a fourth calibration row with no empty slot. A
+       slot marked full at its last beat's handshake is read one cycle before
+       that beat's write.
+     - medium
+     - Both readies are computed from the state after the same edge's
+       handshakes, and a slot is full only after its last SRAM write
+       (sections 5.1, 6).
+     - backpressure, cal_ahead
+   * - 3
+     - Rows framed by beat count alone never realign: a calibration row with
+       TLAST on beat 199 shifted every later row by 56 beats.
+     - high
+     - TLAST restarts the beat index, a row ends at 256 beats, a calibration
+       row of wrong length marks its slot bad (section 5.2).
+     - errors, resets
+   * - 4
+     - Line periods cleared to zero by reset trigger every cycle or never;
+       the first row before any galvo sample gives an error of -32,000; the
+       flyback reads as +65,500.
+     - high
+     - Period is the nominal period less a correction that reset and the
+       trigger enable clear, updates wait for a valid sample, the error is
+       taken modulo 2^16 as signed, the period is clamped and the
+       integrator holds while clamped (section 9).
+     - alignment
+   * - 5
+     - A one-cycle core event registered at core edge 2m falls between two
+       cfg_clk edges, so back-to-back rows were counted all or never.
+     - medium
+     - Sticky bits and counters stay on core_clk and are read over the
+       synchronous path. cfg_clk strobes are cut to one core cycle
+       (section 8.1, interface specification 3.2).
+     - errors, csr
+   * - 6
+     - `scan_en` held constant in both modes leaves its tree to every scan
+       flop and clock gate untimed.
+     - high
+     - `scan_en` is held at 0 only in func and timed as an input in shift
+       (section 11).
+     - sign-off timing in shift mode (not yet run)
+   * - 7
+     - Two restoring root iterations a stage take about 727 ps with
+       overhead against 678 ps.
+     - medium
+     - Radix-4 digit selection from three trial subtractions side by side
+       (section 4).
+     - placed timing at the slow corner
+   * - 8
+     - The SRAM model charges 1.345 pJ on every clock edge, about 4 mW per
+       SRAM, against the 1.5 mW assumed.
+     - medium
+     - SRAM clocks are gated per slot, the grid is sized for the Liberty
+       power, and no macro power is added on top (section 5.1, 12).
+     - sign-off power and drop (not yet run)
+   * - 9
+     - A rule that picks the lane count nearest 80,000 cells could choose 4
+       lanes and miss the throughput goal.
+     - medium
+     - `LANES` stays at 8 unless 8 lanes cannot be signed off on this
+       machine, and an off count corrects the planned size (section 15).
+     - first synthesis
+   * - 10
+     - About 180 gated branches over 430 um against a 60 ps skew target, and
+       every port register within 34 ps of the mean arrival.
+     - medium
+     - Gated branches are balanced through the gates, and the port-register
+       window is a clock-tree target (section 12).
+     - clock tree run (not yet run)
+   * - 11
+     - The loop adds its correction to the nominal period. A camera behind
+       the sheet (positive error) then gets longer lines and falls further
+       behind, so the period runs to a clamp.
+     - high
+     - The correction is subtracted from the nominal period (section 9.2).
+       The reference model follows the specification.
+     - alignment (closed loop with rows that follow the trigger)
+   * - 12
+     - After a mid-row core reset, or one pixel row of 257 beats, the reader
+       takes the oldest full slot and stays one row off for good, because a
+       tag mismatch was only flagged.
+     - high
+     - Rows are paired by tag. At a pixel row's end a slot with another tag
+       is kept when no later slot carries the row's tag, and released
+       together with every slot up to the matching one when one does
+       (section 5.3). A slot that fills after the row has ended is released
+       at the next row's end, so at most one more row is lost.
+     - errors, resets
+   * - 13
+     - SRAMs read again on every idle cycle are clocked at the full rate at
+       one beat in four, about 32 mW, so the 40% partial-load target cannot
+       be met.
+     - medium
+     - A slot's SRAMs are clocked only for a write and for the first edge
+       after the read slot or address changes, and their outputs hold
+       (section 5.1).
+     - quarter_load, sign-off power (not yet run)
+
+2. Checked and held
+===================
+
+The following were recomputed and held: the map buffer size (three rows of
+2048 records of 32 bits), the speculative read address, the 24-entry FIFO
+against a credit loop of about 20 beats, the 17-cycle latency, the
+arithmetic bounds (root at most 11,585, radicand below 2^28), pin counts on
+every edge, the outline against the SRAM row, the SRAM read path, the
+`out_tready` path, the two-stage multiply and the share of gated flops (about
+95%).

@@ -1,0 +1,194 @@
+.. ============================================================================
+.. interface.rst    fayette_lin ports and registers as seen outside
+.. ============================================================================
+
+=====================================
+fayette_lin interface specification
+=====================================
+
+1. Scope
+========
+
+This document gives what a master or a testbench sees at the ports and
+registers of fayette_lin, cycle by cycle where it matters, and the outcome of
+every pair of requests that can meet on one address or resource. The
+function and the register fields are in the fayette_lin block specification,
+sections 3 and 8.
+
+Edges are counted on core_clk. cfg_clk rises with every even core edge
+(edges 0, 2, 4, ... are cfg edges).
+
+2. Streams
+==========
+
+2.1 Handshakes
+--------------
+
+A transfer takes place at a rising core_clk edge at which TVALID and TREADY
+are both high. A source must keep TVALID and the payload stable until the
+transfer. `pix_tready` and `cal_tready` are outputs of registers and may fall
+without a transfer. `out_tvalid` does not fall before the transfer, and
+`out_tdata`, `out_tuser` and `out_tlast` are stable while it is high.
+
+2.2 Pixel beats
+---------------
+
+Pixel beats are accepted in order, and result beat n belongs to pixel beat n.
+With `out_tready` high, a beat accepted at edge k is presented from edge
+k+17. Results are bit-exact to the reference model (block specification,
+section 3.3).
+
+`pix_tready` may be low for the following reasons only:
+
+* a reset (section 5),
+* 24 beats in the block that have not left on `out_`, counted with a delay of
+  two cycles on the return,
+* a finished row with no full and armed slot for the next row.
+
+With `out_tready` high, calibration rows at the minimum lead (block
+specification, section 6.4) and pixel beats offered in every cycle, one pixel
+beat is accepted in every cycle.
+
+2.3 Calibration beats
+---------------------
+
+`cal_tready` is low during a reset and while a finished calibration row has no
+empty slot to go to. With calibration one row ahead, a calibration row can
+start in the cycle after the previous one ends. Calibration may run up to
+two rows ahead of the pixel row being read.
+
+2.4 Results of framing errors
+-----------------------------
+
+The table below gives what each framing case produces. Counts and status bits
+are those of the block specification, section 8.2.
+
+==========================================  =====================================================
+Case                                        Outcome
+==========================================  =====================================================
+calibration row with TLAST before beat 255  slot bad, cal_length counted, the stream goes on
+calibration row of 256 beats without TLAST  slot bad, cal_length counted, the next beat starts a
+                                            new row
+pixel row with TLAST before beat 255        pix_length counted, results computed normally
+pixel row of 256 beats without TLAST        pix_length counted, the next beat starts a new row
+pixel row whose tag differs from its slot   tag_mismatch counted, the row is zeroed
+pixel row on a bad slot                     bad_slot counted, the row is zeroed
+==========================================  =====================================================
+
+A row that is both mismatched and on a bad slot counts both. The slot
+released at the end of a pixel row follows the block specification, section
+5.3.
+
+3. Register bus
+===============
+
+3.1 Channels
+------------
+
+The AXI4-Lite slave handles one write and one read at a time, each on its own
+channels.
+
+* `csr_awready` is high while no write address is held and no write response
+  is pending. `csr_wready` is high while no write data is held and no write
+  response is pending. Address and data may come in either order or
+  together.
+* The write commits at the cfg edge at which the later of the two is
+  accepted, and `csr_bvalid` is high from that edge until the response is
+  accepted. `csr_bresp` is OKAY.
+* `csr_arready` is high while no read response is pending. At the cfg edge of
+  the address handshake the read data is registered, and `csr_rvalid` is high
+  from that edge until the response is accepted. `csr_rresp` is OKAY.
+
+3.2 Requests that meet
+----------------------
+
+The outcome of each pair of requests that can meet on one register or
+resource is given below.
+
+==========================================  ==========================================================
+Requests                                    Outcome
+==========================================  ==========================================================
+read and write of one register at one       the read returns the value before the write
+cfg edge
+write of a row parameter and a              the row takes the value held after core edge m+3, where m
+calibration row start at edge m             is the edge of its first beat. A write that commits at
+                                            core edge m+3 or earlier is used, one that commits at
+                                            m+4 or later is not
+write of KP, KI or LINE_PERIOD and a        the update takes the values held after edge m+2, where m
+loop update for a row ending at edge m      is the edge of the row's last beat
+write of TRIGGER and a trigger edge         the trigger generator reads the enable as it stands before
+                                            each core edge, so a write that commits at edge k acts from
+                                            edge k+1
+STATUS write of 1 and an event of that      the event wins: the bit stays set and its counter
+bit at the same core edge                   restarts at 1
+STATUS write of 1 and a read of STATUS      the read returns the value before the clear
+or its counter at one cfg edge
+galvo sample and a loop update of the       a sample accepted at edge m+2 or earlier is used, a later
+same head                                   one is kept for the next update
+two galvo samples of one head               the later one replaces the earlier one
+calibration write and pixel read of one     cannot happen: a slot is read only when full and written
+slot                                        only when filling
+reset and a transfer between clocks         see section 5
+==========================================  ==========================================================
+
+The clear of STATUS bits crosses from cfg_clk to core_clk as a strobe, which
+the core side cuts to one core cycle so that it acts exactly once. It acts at
+the core edge after the cfg edge at which the write commits. Status bits and
+counters are read over the synchronous core-to-cfg path, so an event at the
+core edge before the cfg edge of a read is seen, and an event at that cfg
+edge is not.
+
+4. Alignment ports
+==================
+
+`galvo_valid`, `galvo_head` and `galvo_position` are sampled at every core
+edge. `line_trigger[h]` is the output of a register and is high for exactly
+one cycle per line of head h. The interval between two triggers of a head
+follows from the phase accumulator of the block specification, section 9.3:
+with an active period of P (units of 2^-8 cycles) the intervals are
+floor or ceiling of P / 256 cycles, and their sum over many lines tracks P.
+
+5. Resets
+=========
+
+5.1 Lengths and timing
+----------------------
+
+core_rst_n must be low for at least 4 core cycles and cfg_rst_n for at least
+2 cfg cycles (4 core cycles). The pin register samples the reset at the first
+edge at which it is low. Units see it two edges later (core) or one cfg edge
+later (cfg). Transfers accepted before the reset reaches the port's logic are
+discarded.
+
+5.2 What each port shows
+------------------------
+
+While core_rst_n holds the core logic in reset, `pix_tready`, `cal_tready`,
+`out_tvalid` and `line_trigger` are low. While cfg_rst_n holds the register
+bus in reset, `csr_awready`, `csr_wready`, `csr_arready`, `csr_bvalid` and
+`csr_rvalid` are low.
+
+After the reset pin returns high at edge d, `pix_tready` and `cal_tready` can
+rise from edge d+3, and the register bus accepts requests from the third cfg
+edge after cfg_rst_n was sampled high. A request offered in the first cycle
+after the reset ends waits for its ready and is then handled normally.
+
+5.3 Resets and transfers between clocks
+---------------------------------------
+
+A reset that meets a transfer between the clocks has these outcomes.
+
+==========================================  ==========================================================
+Case                                        Outcome
+==========================================  ==========================================================
+cfg_rst_n while a STATUS clear strobe is    the clear acts once or not at all, never twice
+on its way to core_clk
+core_rst_n while a STATUS clear strobe is   the core state is cleared by the reset in any case
+on its way
+cfg_rst_n while the row controller reads    the row takes the value before or the reset value, each
+a head's row parameters                     field whole
+core_rst_n while a read of a core register  the read returns the value before or after the reset
+is on its way to cfg_clk
+cfg_rst_n during a loop update              the update uses the register values before or after the
+                                            reset, taken at one edge
+==========================================  ==========================================================

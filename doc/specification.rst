@@ -1,0 +1,619 @@
+.. ============================================================================
+.. specification.rst    fayette_lin block specification
+.. ============================================================================
+
+=====================================
+fayette_lin block specification
+=====================================
+
+1. Design
+=========
+
+fayette_lin converts the dual-gain samples of eight sCMOS camera heads
+(2048 x 2048 pixels, 350 frames/s) into variance-stabilized 16-bit values.
+Each pixel is corrected with its own calibration record, converted to
+electrons at the gain chosen by its crossover threshold and passed through
+floor(sqrt(1024 R)). A proportional-integral loop per head retimes the head's
+line trigger against a galvo position once per row.
+
+The block is one flat level in ASAP7, `fayette_lin`, at 1.475 GHz (678 ps) at
+the slow corner. It accepts one beat of eight pixels per cycle, so a row of
+2048 pixels takes 256 cycles and the eight heads together need 11.8 Gpixel/s.
+The sizing parameter `LANES` is 8. The accepted range is 4 to 8, and with 4
+lanes a beat would take two cycles and miss the throughput goal, so only 8 is
+built (section 15).
+
+The block contains:
+
+* eight lanes, each a 17-stage pipeline for one pixel of the beat,
+* a map buffer of twelve 256 x 64 SRAMs holding three calibration rows,
+* a row controller with the stream framing, slot rotation, credit counter and
+  row parameter sets,
+* an output FIFO of 24 beats and the output register,
+* an AXI4-Lite register file on cfg_clk,
+* the sheet alignment loop and eight line trigger generators.
+
+2. Interfaces
+=============
+
+The ports are listed below. Stream ports follow AXI4-Stream and the register
+port follows AXI4-Lite without PROT. Port timing and all outcomes of requests
+that meet on one resource are given in the interface specification
+(fayette_lin interface specification).
+
+=====================  =====  =======  ========  ======================================
+Port                   Dir    Width    Clock     Use
+=====================  =====  =======  ========  ======================================
+core_clk               in     1        own       1.475 GHz
+core_rst_n             in     1        core_clk  synchronous reset, active low
+cfg_clk                in     1        own       core_clk / 2, in phase
+cfg_rst_n              in     1        cfg_clk   synchronous reset, active low
+pix_tvalid             in     1        core_clk  pixel beat valid
+pix_tready             out    1        core_clk  pixel beat ready (registered)
+pix_tdata              in     192      core_clk  eight pixels, 24 bits each
+pix_tuser              in     14       core_clk  {head[2:0], row[10:0]}
+pix_tlast              in     1        core_clk  last beat of a row
+cal_tvalid             in     1        core_clk  calibration beat valid
+cal_tready             out    1        core_clk  calibration beat ready (registered)
+cal_tdata              in     256      core_clk  eight 32-bit records
+cal_tuser              in     14       core_clk  {head[2:0], row[10:0]}
+cal_tlast              in     1        core_clk  last beat of a row
+out_tvalid             out    1        core_clk  result beat valid
+out_tready             in     1        core_clk  result beat ready
+out_tdata              out    128      core_clk  eight 16-bit results
+out_tuser              out    14       core_clk  TUSER of the pixel beat
+out_tlast              out    1        core_clk  TLAST of the pixel beat
+csr_aw*, w*, b*        -      -        cfg_clk   AXI4-Lite write, 12-bit address
+csr_ar*, r*            -      -        cfg_clk   AXI4-Lite read, 32-bit data
+galvo_valid            in     1        core_clk  galvo sample valid
+galvo_head             in     3        core_clk  head of the sample
+galvo_position         in     16       core_clk  galvo position
+line_trigger           out    8        core_clk  one-cycle line trigger per head
+scan_en                in     1        both      scan shift enable
+scan_in                in     16       both      scan chain inputs
+scan_out               out    16       both      scan chain outputs
+=====================  =====  =======  ========  ======================================
+
+Pixel i of a beat is `pix_tdata[24i+23:24i]`, with the high-gain sample in the
+low 12 bits and the low-gain sample in the high 12 bits. Record i is
+`cal_tdata[32i+31:32i]` and result i is `out_tdata[16i+15:16i]`.
+
+3. Function
+===========
+
+3.1 Calibration record
+----------------------
+
+Each pixel has one 32-bit record, laid out as follows.
+
+=======  ==========  ===========================================================
+Bits     Field       Format
+=======  ==========  ===========================================================
+7:0      offset      signed DN, subtracted from both samples
+17:8     gain trim   signed, units of 2^-12, scales both gains
+25:18    variance    unsigned read-noise variance, sixteenths of e^2
+31:26    crossover   unsigned code, lowers the head threshold by 16 DN a step
+=======  ==========  ===========================================================
+
+3.2 Row parameters
+------------------
+
+Each head h has five row parameters in the register file (section 8):
+black levels `black_hg` and `black_lg` (12-bit DN), gains `gain_hg` and
+`gain_lg` (U5.11, electrons per DN) and the crossover threshold `crossover`
+(12-bit DN). A row is computed with the set of the head named by its
+calibration row's TUSER (section 7).
+
+3.3 Arithmetic
+--------------
+
+For a pixel with samples hg and lg, record fields o, t, v and c, and the row
+parameters of its head, the result is defined by the steps below. All values
+are integers and no step can overflow the stated width.
+
+=====  ===========================================  ===================================
+Step   Definition                                   Range
+=====  ===========================================  ===================================
+1      th = crossover - 16 c                        -1008 to 4095
+2      high gain is chosen when hg < th             signed compare
+3      s, b, G = sample, black level and gain of    s, b 0 to 4095, G 0 to 65535
+       the chosen gain
+4      d = s - b - o                                -4222 to 4223, 14-bit signed
+5      g = floor(G (4096 + t) / 4096)               0 to 73,709, 17-bit unsigned
+6      p = d g                                      units of 2^-11 electrons
+7      q = floor((p + 128) / 256)                   rounded half up to 2^-3
+8      e = min(max(q, 0), 2^20 - 1)                 U17.3 electrons
+9      R16 = 2 e + 6 + v                            6 to 2,097,407, sixteenths
+10     x = 64 R16                                   the 32-bit radicand 1024 R
+11     y = floor(sqrt(x))                           19 to 11,585
+=====  ===========================================  ===================================
+
+The requirements ask for the merge after both electron values are formed.
+Choosing the gain before the multiply gives the same result for every input,
+because the merge only selects, and needs one multiplier per lane instead of
+two.
+
+The clamp at zero (step 8) is reached by dark pixels, and the upper clamp is
+reached with gains above about 31. R is never below 3/8, so the clamp of R at
+zero that the requirements name is never reached, and y never exceeds 11,585,
+so the 16-bit saturation is never reached either. Both are in the reference
+model and have no logic.
+
+3.4 Results
+-----------
+
+Result beat n carries the eight results of pixel beat n, in the order that
+the pixel beats were accepted, with that beat's TUSER and TLAST. Every beat of
+a row that is zeroed (section 5.4) carries zero in all eight results.
+
+4. Pipeline and latency
+=======================
+
+Every lane is a straight pipeline without stall. The stage plan below gives
+the edge, counted from the edge of the beat's input handshake, at which each
+stage's registers are loaded.
+
+=========  ======  ===============================================================
+Stage      Edge    Work
+=========  ======  ===============================================================
+S0         0       input registers capture the beat, the read slot's SRAMs its
+                   beat index
+S1         1       calibration record (3:1 slot select) beside the samples
+S2, S3     2, 3    offset subtraction, crossover compare, gain select, trim product
+                   and effective gain
+S4, S5     4, 5    gain multiply in two stages
+S6         6       rounding and clamp
+S7         7       R and radicand
+S8 - S15   8 - 15  square root, two result bits a stage (radix 4)
+S16        16      result register in the lane
+S17        17      output register at the south centre, `out_tvalid`
+=========  ======  ===============================================================
+
+The latency is 17 cycles: a beat accepted at edge 0 is presented on
+`out_tdata` with `out_tvalid` from edge 17, when the output FIFO is empty and
+the output register is empty or handshakes at edge 17. The limit is 20
+cycles.
+
+Each root stage selects a radix-4 digit from three trial subtractions
+computed side by side, so a stage is one carry-propagate add deep. Two plain
+restoring iterations in series take about 560 ps at the slow corner (estimate),
+which with about 170 ps of register, setup, uncertainty and OCV overhead
+misses 678 ps. The root of a legal radicand has 14 significant bits, so the
+first root stage sees a zero digit for every legal input.
+
+The SRAM read is issued speculatively. The address presented at edge k is
+the beat index of the next beat of the row being read, so the record arrives
+218 ps after the edge (240 ps with the derate of the typical-only view),
+beside the beat captured at the same edge. While no beat arrives the address
+stands and the SRAMs are not clocked again, so their outputs hold the record
+until the beat comes.
+
+5. Map buffer
+=============
+
+5.1 Organization
+----------------
+
+The twelve SRAMs are `fakeram_256x64` from the ASAP7 platform. They form three
+row slots of four SRAMs each. SRAM (s, j) holds the records of pixels 2j and
+2j+1 of slot s at the beat index as address, record 2j in the low 32 bits.
+Three slots of 4 x 256 x 64 bits hold exactly three rows of 2048 records of 32
+bits.
+
+A calibration beat accepted at edge k is written to all four SRAMs of its
+slot at edge k+1. A pixel beat reads all four SRAMs of its slot. A slot is
+never written and read in the same cycle, so no SRAM sees both.
+
+Each slot's four SRAM clocks sit behind one clock gate. It is enabled for a
+write, and for the first edge after the read slot or the read address
+changes. The SRAM model charges 1.345 pJ on every clock edge whatever its
+chip enable, about 4 mW per SRAM at 1.475 GHz, so an SRAM that is clocked on
+idle cycles costs as much as one that works.
+
+5.2 Framing
+-----------
+
+TLAST delimits rows on both streams. A row ends with a beat that has TLAST set
+or with its 256th beat, and the next accepted beat starts a new row. A row is
+of correct length when its 256th beat, and no earlier one, has TLAST. The
+tag of a row is the TUSER of its first beat. Beat b of a row (b = 0 for the
+first) uses address b.
+
+A stream that resumes in the middle of a row, after a reset or a lost beat,
+realigns at its next TLAST, because the partial row then ends there.
+
+5.3 Slot rotation
+-----------------
+
+Each slot is empty, filling, full or reading. After core_rst_n every slot is
+empty.
+
+* A calibration row takes the next slot in rotation (0, 1, 2, 0, ...) after
+  the slot that the previous calibration row took, and waits while that slot
+  is not empty. The slot keeps the row's tag and its row parameter set. It is
+  full after the write of its last beat. A calibration row of wrong length
+  marks its slot bad.
+* A pixel row reads the full slot that was filled first. Its first beat's tag
+  is compared with the slot's tag.
+* When a pixel row with tag T ends, its slot R is released as follows. If R's
+  tag is T, R becomes empty. Otherwise, if a later slot (full or filling)
+  carries tag T, R and every slot after it up to and including the first that
+  carries T become empty, a filling slot when its row ends. Otherwise R stays
+  full and is read by the next pixel row.
+
+The last rule pairs rows by tag. A lost calibration row costs one pixel row,
+which has no records, and the next pixel row finds its own slot. A lost pixel
+row leaves a stale slot, which the next pixel row releases together with its
+own, so that row is lost too and the one after is paired again. After
+core_rst_n in mid-row on both streams, the pixel row in progress and the pixel
+row whose calibration row was in progress are lost, and the next rows are
+paired.
+
+5.4 Errors and zeroed rows
+--------------------------
+
+Four events are counted and set sticky status bits (section 8).
+
+==============  ===================================================================
+Event           Cause
+==============  ===================================================================
+cal_length      a calibration row of wrong length ends
+pix_length      a pixel row of wrong length ends
+tag_mismatch    a pixel row starts whose tag differs from its slot's tag
+bad_slot        a pixel row starts on a slot marked bad
+==============  ===================================================================
+
+A pixel row that starts with tag_mismatch or bad_slot is zeroed: every result
+of every beat of the row is zero, while TUSER and TLAST pass unchanged. A
+pixel row of wrong length on a good, matching slot is computed normally,
+because its records are valid for the beats that it has. Zeroing is decided at
+the first beat and carried with the beat's TUSER and TLAST to the output.
+
+6. Flow control
+===============
+
+6.1 Pixel stream
+----------------
+
+`pix_tready` is a register. Its next value is computed from the state after
+the handshakes of the same edge, so the beat that uses the last credit drops
+ready at once. After edge k, `pix_tready` is high when all of the following
+hold:
+
+* core_rst_n has not reached the row controller,
+* the credit counter, after edge k, is below 24,
+* either the row in progress has not ended, or the full slot that the next
+  row will read exists after edge k and is armed (section 7).
+
+6.2 Credits
+-----------
+
+The credit counter counts beats accepted on `pix_` that have not yet been
+seen leaving on `out_`. A result handshake reaches the counter two cycles
+later, over two registers from the south centre, so the counter is high by
+at most two. The output FIFO (24 entries of 143 bits) and the output register
+hold 25 beats, and the counter admits at most 24, so no beat is lost when
+`out_tready` falls for any time.
+
+With `out_tready` high, a beat leaves 18 cycles after it enters and is
+returned to the counter 2 cycles later, so 20 beats are in flight and the
+counter never stops a stream of one beat per cycle.
+
+6.3 Calibration stream
+----------------------
+
+`cal_tready` is a register. After edge k it is high when core_rst_n has not
+reached the row controller, and either the calibration row in progress has
+not ended or the next slot in rotation is empty after edge k. A calibration
+beat is accepted at the north edge and written one cycle later.
+
+6.4 Minimum calibration lead
+----------------------------
+
+Pixel rows can follow each other without a gap. The heads' own rate leaves
+only 1.2 cycles a row to spare (1.475 GHz over 8 x 2048 x 350 rows a second is
+257.2 cycles a row). For pixel row n+1 to start in the cycle after the last
+beat of pixel row n (edge L), its slot must be full and armed after edge L.
+The slot is full one edge after its last calibration beat, and its parameter
+set reaches the lanes at most 12 cycles after the calibration row starts, so
+the calibration row for pixel row n+1 must:
+
+* have its last beat accepted at edge L - 2 or earlier, and
+* have its first beat accepted at least 16 cycles before edge L.
+
+A calibration row of 256 beats meets the second rule whenever it meets the
+first. This minimum lead of 2 cycles is used by the workload test.
+
+7. Row parameter sets
+=====================
+
+When a calibration row's first beat is accepted at edge m, the row controller
+reads the row parameters of the row's head (the head field of its tag) from
+the register file. It takes the values that the register file holds after
+edge m+3, and keeps them with the slot, so each slot has its own set. A
+register write that commits at or before core edge m+3 is therefore used by
+the row, and one that commits at edge m+4 or later is not. A write whose
+response the master has seen before the row's first beat always applies to
+it.
+
+The set of the next slot to be read is sent to the lanes through two
+register stages, once the current row's first beat has passed S1, the stage
+at which a lane takes its set. The next slot is then armed. Each lane keeps
+the current row's set and takes the next row's set with that row's first
+beat, so rows of different heads follow back to back. After a tag mismatch
+that keeps a slot (section 5.3) the set of the slot to be read next is sent
+again, and the next row waits until it is armed.
+
+8. Register map
+===============
+
+8.1 Access
+----------
+
+The register file is on cfg_clk. Registers are 32 bits wide at 4-byte aligned
+addresses. Write strobes are honoured per byte. Reads of unmapped addresses
+return zero and writes to them and to read-only registers are ignored, all
+with an OKAY response. Reset values apply after cfg_rst_n. Status bits and
+counters are held on core_clk and read over the synchronous core-to-cfg path.
+
+8.2 Global registers
+--------------------
+
+The global registers are listed below.
+
+=======  ==================  ======  ===========  =========================================
+Offset   Name                Access  Reset        Fields
+=======  ==================  ======  ===========  =========================================
+0x000    ID                  RO      0x464C0100   identification
+0x004    STATUS              RW1C    0            [0] cal_length, [1] pix_length,
+                                                  [2] tag_mismatch, [3] bad_slot
+0x008    CAL_LENGTH_COUNT    RO      0            [15:0] count
+0x00C    PIX_LENGTH_COUNT    RO      0            [15:0] count
+0x010    TAG_MISMATCH_COUNT  RO      0            [15:0] count
+0x014    BAD_SLOT_COUNT      RO      0            [15:0] count
+=======  ==================  ======  ===========  =========================================
+
+Writing 1 to a STATUS bit clears the bit and its counter. Counters saturate
+at 0xFFFF. Status bits and counters are cleared by core_rst_n, not by
+cfg_rst_n.
+
+8.3 Head registers
+------------------
+
+Head h (0 to 7) has eight registers at 0x100 + 0x20 h.
+
+=======  ==============  ======  ===========  =============================================
+Offset   Name            Access  Reset        Fields
+=======  ==============  ======  ===========  =============================================
++0x00    BLACK           RW      0            [11:0] black_hg, [27:16] black_lg
++0x04    GAIN            RW      0x08000800   [15:0] gain_hg, [31:16] gain_lg (U5.11)
++0x08    CROSSOVER       RW      0x00000FFF   [11:0] crossover threshold (DN)
++0x0C    KP              RW      0            [15:0] proportional gain, signed
++0x10    KI              RW      0            [15:0] integral gain, signed
++0x14    LINE_PERIOD     RW      0x00080000   [23:0] nominal line period, U16.8 cycles
++0x18    TRIGGER         RW      0            [0] trigger enable
++0x1C    LINE_STATUS     RO      -            [23:0] line period for the next line,
+                                              [31] galvo position valid
+=======  ==============  ======  ===========  =============================================
+
+BLACK, GAIN and CROSSOVER are row parameters (section 7). KP, KI, LINE_PERIOD
+and TRIGGER are read by the alignment loop as they stand (section 9).
+Unused bits read as zero.
+
+9. Sheet alignment
+==================
+
+9.1 Galvo positions
+-------------------
+
+A sample on the galvo port (`galvo_valid` high) replaces the held position of
+head `galvo_head` and sets its valid bit. core_rst_n clears all positions
+and valid bits.
+
+9.2 Loop update
+---------------
+
+A pixel row of 256 beats with tag (h, r) that ends at edge m (its last beat's
+handshake) updates head h. The update reads the position and valid bit of
+head h and the registers KP, KI and LINE_PERIOD of head h as they stand after
+edge m+2, so a galvo sample accepted at edge m+2 or earlier is used. No
+update is made while the head has no valid position. Otherwise, with Kp and
+Ki signed 16-bit, P0 the nominal period in units of 2^-8 cycles, and I and C
+the head's integrator and correction in the same units:
+
+=====  =============================================================
+Step   Definition
+=====  =============================================================
+1      e = (position - 32 r) modulo 2^16, read as a signed value
+2      I' = I + Ki e
+3      P = P0 - (Kp e + I')
+4      if 2^19 <= P <= 2^24 - 1, I takes I'; else I holds
+5      C takes Kp e + I (the new I)
+=====  =============================================================
+
+The new I and C are written at edge m+8. Rows of other lengths make no
+update. Rows of one head are at least 256 cycles apart, so one datapath
+serves all heads.
+
+A positive error means that the galvo is ahead of the camera's row, so the
+camera needs shorter lines. The correction is therefore subtracted from the
+nominal period. Adding it, as a first draft of this plan did, closes a
+positive feedback loop that runs the period to a clamp.
+
+The line period for the next line is
+
+    period(h) = min(max(P0 - C, 2^19), 2^24 - 1)
+
+in units of 2^-8 cycles, that is between 2048 cycles (eight heads of 256
+cycles a row) and the U16.8 maximum. LINE_STATUS reads it.
+
+9.3 Line triggers
+-----------------
+
+Each head has a phase accumulator of 24 bits in units of 2^-8 cycles and an
+active period. At each core edge at which head h's trigger enable is high,
+with a = phase + 256:
+
+* if a >= active period, `line_trigger[h]` is high for the following cycle,
+  the phase takes a - active period, and the active period takes period(h)
+  as it stood before the edge,
+* else the phase takes a.
+
+While the enable is low the phase is zero, the active period follows
+period(h), the trigger is low, and I and C are held at zero, so a head
+starts on its nominal period when its trigger enable rises. The enable is
+read from the TRIGGER register as it stands before the edge. A new period
+therefore applies from the next line.
+
+10. Resets
+==========
+
+Both resets are active low and synchronous to their own clock. Each is
+registered at its pin and reaches its units through a registered tree of
+equal depth, so no reset net crosses the strip in one cycle. Every unit sees
+core_rst_n at the third core edge after the pin register samples it, and
+cfg_rst_n at the second cfg edge after its pin register.
+
+===========  ===========  =================================================================
+Reset        Minimum      Clears
+===========  ===========  =================================================================
+core_rst_n   4 core_clk   lane valid pipelines, slot states, framing, credit counter,
+             cycles       output FIFO and register, status bits and counters, galvo
+                          positions, integrators, corrections, trigger phases, readies
+cfg_rst_n    2 cfg_clk    AXI4-Lite channels, register file values to their reset
+             cycles       values, strobes from cfg_clk
+===========  ===========  =================================================================
+
+The minimum lengths cover the tree depth. Every pipeline and handshake is
+cleared by one cycle of reset at its registers, and no state is kept in a
+counter that takes longer to clear.
+
+Each reset alone behaves as follows.
+
+* core_rst_n alone: the streams stop accepting beats once the reset reaches
+  the row controller. Beats accepted up to then are discarded, and results not
+  yet presented are lost. SRAM contents are kept but every slot is empty. The
+  register file keeps its values. A cfg_clk strobe into core_clk that meets
+  the reset is lost.
+* cfg_rst_n alone: the register bus stops accepting requests once the reset
+  reaches it, and a write that has not committed is lost. The register file
+  returns to its reset values, which the next calibration rows take (section
+  7) and the alignment loop reads at once. Streams, slots, status and the
+  loop state run on.
+
+While a reset is asserted at a port's logic, that port accepts no transfer:
+`pix_tready`, `cal_tready`, `out_tvalid`, `line_trigger` and the AXI4-Lite
+ready and valid outputs are low.
+
+11. Clocks and modes
+====================
+
+core_clk has a period of 678 ps. cfg_clk is core_clk divided by two outside
+the block, in phase with every other core_clk edge, and is declared as a
+generated clock on its own port. Transfers between the two clocks are timed
+as synchronous paths, and there is no asynchronous crossing. Setup
+uncertainty is 20 ps, hold uncertainty 8 ps, and OCV 5% early and late (10% on
+the SRAMs, whose Liberty is typical only).
+
+=======  ============  ============  ===========================================
+Mode     core_clk      cfg_clk       scan_en
+=======  ============  ============  ===========================================
+func     678 ps        1356 ps       held at 0 by case analysis
+shift    10 ns         10 ns         timed as an input at 20% of 10 ns
+=======  ============  ============  ===========================================
+
+In shift mode both clock ports run at 10 ns in phase, and the buffer tree of
+`scan_en` to every scan flop and clock gate is timed for setup and hold.
+
+12. Floorplan
+=============
+
+The outline is a 6:1 strip between the sensor-link partition to the north and
+the frame packer to the south. It is sized from the synthesized cell area and
+the SRAM area (12 x 16.72 x 42 um = 8,427 um2) at 62% utilization, an
+estimated core of 430 x 72 um.
+
+Data flows from north to south in four lane-pair tiles side by side, and only
+control crosses the strip from east to west. The twelve SRAMs stand upright
+in one row against the north edge, three over each lane pair, with their pin
+edges facing either the lane pair's logic or a channel shared with one other
+SRAM. The pixel and calibration data pins sit over the lane pair and SRAMs
+that use them. The stream handshakes, TUSER, TLAST, `core_clk` and `core_rst_n`
+are at the north centre beside the row controller. All `out_` pins are at the
+south centre with the output FIFO, so `out_tready` stays local. The register
+file, alignment loop and trigger generators are at the west end with their
+pins, and the scan ports at the east end. North and south pins use M5 and M7,
+end pins M4 and M6. Signals route on M1 to M7, and M8 and M9 carry power.
+
+The power grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh,
+with the supply pins on M9. Straps over the SRAMs reach their M4 supply
+pins. The grid is sized for about 4 mW per clocked SRAM, above the 1.5 mW that
+the requirements assume, and for the 3% static drop limit.
+
+The core_clk tree starts at the north centre and runs as a balanced trunk to
+the four lane-pair tiles and then to the clock gate clusters. The SRAM slot
+clock gates hang on the register tree. The targets are 380 ps insertion delay
+and 60 ps skew, and every register on a port path lies within 34 ps (5% of the
+period) of the clock's mean arrival at the slow and fast corners. The cfg_clk
+tree is local to the west end, at most 450 ps, and balanced against core_clk
+for the transfers between them.
+
+The pixel beat's valid reaches the S0 clock gate of every lane in the cycle
+of the handshake. Of the 408 ps left after the 270 ps input delay, the clock
+gate's setup (62 to 80 ps at the slow corner), its earlier clock, uncertainty
+and OCV leave about 240 ps for up to 215 um of buffered wire. The lane's copy
+of `pix_tready` is computed inside the lane from two values that the row
+controller registers, so only `pix_tvalid` makes this crossing.
+
+13. Power and clock gating
+==========================
+
+Every lane stage, every FIFO entry, the input registers, the register file
+and the loop state sit behind clock gates (`ICGx1` behind a wrapper, test
+enable on `scan_en`). Each stage's enable is the lane's own valid of the stage
+before, so operands hold between beats and a lane stage switches only on the
+cycle of a beat. The valid pipelines, trigger generators, counters, pointers,
+ready logic and reset trees run free, about 5% of the flops.
+
+At idle the power is the clock trunk to the gates, the free-running flops and
+leakage. At one beat in four every datapath register changes only on the
+beat's cycle, and the SRAMs are clocked only for a write and for the first
+read of each beat index. The limits are 15% of full-load standard-cell power
+at idle and 40% of full load at one beat in four.
+
+14. Scan
+========
+
+Every flop is a scan flop (`SDFH*`, QN output only, so chains invert). Resets
+are synchronous because no ASAP7 scan flop has an asynchronous reset. There
+are 16 chains, each on one clock so no lockup latches are needed, balanced
+within each clock and stitched by location after global placement, with
+their ports at the east end. The scan ports are declared in the RTL, with
+`scan_out` tied low until stitching. The clock gates' test enables are tied to
+`scan_en`.
+
+15. Size
+========
+
+The estimate below is for eight lanes in synthesized cells. It is checked at
+the first synthesis, and the planned size is corrected where the count lies
+off it.
+
+===========================================  ========  =======
+Unit                                         Cells     Flops
+===========================================  ========  =======
+lanes (8 x 6,000, radix-4 root)              48,000    6,800
+map buffer control and SRAM interface        2,500     700
+output FIFO and output register              7,000     3,600
+register file and AXI4-Lite                  3,500     1,100
+sheet alignment                              3,500     700
+row control, credits, resets                 1,500     250
+total                                        66,000    13,150
+===========================================  ========  =======
+
+The clock tree, clock gates, hold buffers at the SRAM pins and timing repair
+are expected to bring this to 75,000 to 85,000 placed cells.
+
+`LANES` stays at 8. With 4 lanes the block would take two cycles a beat and
+deliver 4 pixels a cycle against the goal of 8, and 8 lanes fits the machine
+that signs the block off, so the 4-lane build is not made.

@@ -1,0 +1,43 @@
+# ============================================================================
+# fayette_lin.toml    sign-off configuration of the fayette_lin block
+# ============================================================================
+
+include = "signoff/fayette_lin.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/fayette_lin/synth/fayette_lin.v"
+def   = "build/fayette_lin/final/fayette_lin.def"
+gds   = "build/fayette_lin/final/fayette_lin.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fayette_lin_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fayette_lin_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's model ORs a write into the old word; this model replaces the word.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the 16 chains stitched after the floorplan"
