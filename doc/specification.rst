@@ -119,11 +119,11 @@ Step   Definition                                   Range
 3      s, b, G = sample, black level and gain of    s, b 0 to 4095, G 0 to 65535
        the chosen gain
 4      d = s - b - o                                -4222 to 4223, 14-bit signed
-5      g = floor(G (4096 + t) / 4096)               0 to 73,709, 17-bit unsigned
+5      g = floor(G (4096 + t) / 4096)               0 to 73,710, 17-bit unsigned
 6      p = d g                                      units of 2^-11 electrons
 7      q = floor((p + 128) / 256)                   rounded half up to 2^-3
 8      e = min(max(q, 0), 2^20 - 1)                 U17.3 electrons
-9      R16 = 2 e + 6 + v                            6 to 2,097,407, sixteenths
+9      R16 = 2 e + 6 + v                            6 to 2,097,411, sixteenths
 10     x = 64 R16                                   the 32-bit radicand 1024 R
 11     y = floor(sqrt(x))                           19 to 11,585
 =====  ===========================================  ===================================
