@@ -1,0 +1,121 @@
+# ============================================================================
+# settings.tcl    layout settings of fayette_lin by stage
+# ============================================================================
+
+set top_module   fayette_lin
+set results_dir  $::env(RESULTS)
+set threads      8
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef     $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags      {R L SL}
+set cell_lefs    [lmap tag $vt_tags {string cat $platform_dir/lef/asap7sc7p5t_28_ $tag _1x_220121a.lef}]
+set sram_master  fakeram_256x64
+set macro_lefs   [list $platform_dir/lef/$sram_master.lef]
+set macro_libs   [list $platform_dir/lib/NLDM/$sram_master.lib]
+set tracks_tcl   $platform_dir/openRoad/make_tracks.tcl
+set rc_tcl       $platform_dir/setRC.tcl
+
+# Liberty files of one Vt and corner, VT and CORNER filled in
+set lib_patterns {
+  asap7sc7p5t_AO_VT_CORNER_nldm_211120.lib.gz
+  asap7sc7p5t_INVBUF_VT_CORNER_nldm_220122.lib.gz
+  asap7sc7p5t_OA_VT_CORNER_nldm_211120.lib.gz
+  asap7sc7p5t_SEQ_VT_CORNER_nldm_220123.lib
+  asap7sc7p5t_SIMPLE_VT_CORNER_nldm_211120.lib.gz
+}
+
+# Setup binds at SS, hold at FF
+set corners      {ss SS ff FF}
+
+set site         asap7sc7p5t
+set site_width   0.054
+set tap_master   TAPCELL_ASAP7_75t_R
+
+set dont_use {
+  *x1p*_ASAP7*  *xp*_ASAP7*  DFFHQx4*  DFFLQ*  SDFL*
+  DFFASR*  ICG*  DHL*  DLL*
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set core_utilization   0.62
+set core_aspect        6.0
+set core_margin        2.16
+
+# The core's edges keep a step of 8 rows and 45 M4 tracks, so the pins of an
+# SRAM flush with the north edge sit on M4 tracks
+set floorplan_step     2.16
+
+# The core is sized for the scan twins that replace the flops in this stage
+set scan_twin_pattern  {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$}
+set scan_twin_format   SDFHx%s_ASAP7_75t_%s
+
+set sram_slots         3
+set sram_pairs         4
+set sram_width         16.72
+set sram_height        42.00
+set sram_halo          1.08
+set sram_pin_strip     2.16
+
+# Channel between facing pin edges, wide enough that its rows keep taps
+set sram_channel       17.28
+set row_min_width      14.0
+
+set tap_distance       25
+
+set pin_layers_horizontal  {M4 M6}
+set pin_layers_vertical    {M5 M7}
+set north_centre_span      24.0
+set south_centre_span      64.0
+
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set power_net          VDD
+set ground_net         VSS
+set rail_width         0.018
+
+set m5_strap_width     0.12
+set m5_strap_spacing   0.072
+set m5_strap_pitch     5.4
+set sram_strap_pitch   2.16
+
+set m6_strap_width     0.288
+set m6_strap_spacing   0.096
+set m6_strap_pitch     10.8
+set m6_offset          1.08
+
+set mesh_width         1.6
+set mesh_spacing       1.0
+set mesh_pitch         10.8
+
+set stack_cut_pitch    0.078
+set m8_m9_cut_pitch    0.114
+
+# The kit gives M8 and M9 no resistance, so these come from its extraction rules
+set upper_layer_rc     {M8 8.4e-3 M9 8.9e-3}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.70
+set setup_margin       0.0
+set hold_margin        0.0
+set report_path_count  20
+set slvt_share_max     0.32
+
+set scan_chains        16
+set scan_clocks        {core_clk cfg_clk}
+set scan_enable_port   scan_en
