@@ -121,9 +121,12 @@ close := )
 yaml_list  = [$(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))]
 yaml_zeros = {$(subst @, ,$(subst $(eval) ,$(comma) ,$(foreach item,$(1),$(item):@0)))}
 
-# The port leaves the module header, and its declaration becomes a wire
-remove_port = -e '1,/$(close);/{s/,[[:space:]]*$(1)\b//;s/\b$(1)[[:space:]]*,//}' \
-              -e 's/^\([[:space:]]*\)output\(.*[[:space:]]\)$(1);/\1wire\2$(1);/'
+# The port leaves the module header, wherever it stands in the list, and its
+# declaration becomes a wire
+remove_port = -e 's/,\s*$(1)\s*\)\s*;/);/;' \
+              -e 's/\(\s*$(1)\s*,\s*/(/;' \
+              -e 's/,\s*$(1)\s*,/,/;' \
+              -e 's/^(\s*)output(\s.*?\s)$(1);/$$1wire$$2$(1);/m;'
 
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/passed
@@ -140,7 +143,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.md5 $(SYNTH_DIR)/$(TOP).v
 	     --ignore-assertions --threads $(EQUIV_THREADS) --findings $(EQUIV_DIR)/in/ref.findings \
 	     -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	     || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
-	@sed $(foreach port,$(EQUIV_REMOVED),$(call remove_port,$(port))) $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	@perl -0777 -p $(foreach port,$(EQUIV_REMOVED),$(call remove_port,$(port))) $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	@cp -rl $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages 2>/dev/null || cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 
 # An x of the reference may take any value where the findings report one
