@@ -72,7 +72,7 @@ $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(STAMPS)/floorplan.md5
 $(BUILD)/pdn.odb $(BUILD)/pdn.def &: $(STAMPS)/pdn.md5
 	$(call run_stage,flow/pdn.tcl,pdn)
 
-$(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/scan_chains.txt &: $(STAMPS)/place.md5
+$(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/placed.v $(BUILD)/scan_chains.txt &: $(STAMPS)/place.md5
 	$(call run_stage,flow/place.tcl,place)
 
 floorplan: $(BUILD)/floorplan.odb
@@ -125,5 +125,283 @@ check-floorplan-bad: $(BUILD)/placed.def $(BUILD)/scan_chains.txt
 	@grep -q "^FAIL  port scan_en is on the north edge, expected east" $(LOGS)/check_pin_side.log \
 	  || { echo "check-floorplan-bad: failed, but not on the moved pin"; exit 1; }
 	@echo "check-floorplan-bad: the moved pin was caught"
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF       ?= signoff
+SIGNOFF_CFG   := signoff/fayette_lin.toml
+SIGNOFF_JOBS  ?= 8
+CI_OUT        := build/ci
+CI_FUNCTION   ?= lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-slack check-slack-bad
+
+ci: ci-model ci-function ci-flow ci-early check-floorplan check-floorplan-bad ci-slack check-slack-bad
+	@echo "ci: passed"
+
+# The committed cases must be exactly what the generator writes
+ci-model:
+	@python3 model/test_model.py
+	@rm -rf $(CI_OUT)/cases && mkdir -p $(CI_OUT)/cases
+	@python3 model/gen_cases.py --out $(CI_OUT)/cases > $(CI_OUT)/gen_cases.log 2>&1 \
+	  || { tail -n 20 $(CI_OUT)/gen_cases.log; exit 1; }
+	@for made in $(CI_OUT)/cases/*/; do \
+	  diff -r -q tests/cases/$$(basename $$made) $$made || exit 1; \
+	done
+	@echo "ci-model: committed cases equal the generator's"
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
+
+ci-flow: place
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/placed.v
+
+ci-early: place
+	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(BUILD)/placed.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early
+
+ci-slack: place
+	@python3 scripts/check_slack.py place $(BUILD)/reports/place_timing.rpt signoff/pending
+
+# The slack check must fail on a report with a negative setup slack
+check-slack-bad:
+	@if python3 scripts/check_slack.py place tests/cases/slack_negative/place_timing.rpt signoff/pending; then \
+	  echo "check-slack-bad: a negative slack passed"; exit 1; fi
+	@echo "check-slack-bad: the negative slack was caught"
+
+# ----------------------------------------------------------------------------
+# Clock, Vt, gating, utilization, power, reset and scan targets
+# ----------------------------------------------------------------------------
+
+TARGETS        ?= build/targets
+TARGET_THREADS ?= 4
+TARGET_LOGS    := $(TARGETS)/logs
+TARGET_CASES   := $(TARGETS)/cases
+TARGET_STAMPS  := $(TARGETS)/stamps
+
+KIT_VERILOG       ?= $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS       := $(TARGETS)/cells/asap7_cells.v
+
+# The latest layout, its extracted parasitics if any, and its netlist
+LAYOUT_DBS   := $(BUILD)/placed.odb $(BUILD)/cts.odb $(BUILD)/routed.odb $(BUILD)/final/$(TOP).odb
+LAYOUT_DB    ?= $(lastword $(wildcard $(LAYOUT_DBS)))
+LAYOUT_SPEF  ?= $(wildcard $(basename $(LAYOUT_DB)).spef)
+LAYOUT_V     := $(TARGETS)/netlists/layout.v
+CHAINS       ?= $(BUILD)/scan_chains.txt
+
+TARGET_CHECKS := clock-report vt-share gated-flops utilization reset-xcheck scan-shift power-ratios
+TARGET_BAD    := $(addsuffix -bad,$(TARGET_CHECKS))
+TARGET_STEPS  := clock-report-corner vt-share-one gated-flops-one
+TARGET_ALL    := check-targets check-targets-bad $(TARGET_CHECKS) $(TARGET_BAD) $(TARGET_STEPS)
+
+.PHONY: $(TARGET_ALL)
+
+$(TARGET_ALL): PNR_THREADS := $(TARGET_THREADS)
+$(TARGET_ALL): SIM_THREADS := $(TARGET_THREADS)
+
+# Every check runs, and the target fails after them if one did
+check-targets:
+	@failed=""; for check in $(TARGET_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-targets: failed:$$failed"; exit 1; fi; \
+	echo "check-targets: passed"
+
+check-targets-bad:
+	@failed=""; for check in $(TARGET_BAD); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-targets-bad: failed:$$failed"; exit 1; fi; \
+	echo "check-targets-bad: every bad input was caught"
+
+# Runs one of these scripts in the place-and-route tool with the variables
+# given, keeps the log and shows the script's own lines
+define run_target
+	@mkdir -p $(TARGET_LOGS)
+	@RESULTS=$(BUILD) TARGET_THREADS=$(TARGET_THREADS) $(2) \
+	  $(PNR) -exit -no_splash $(1) > $(3) 2>&1; status=$$?; \
+	  grep -v "^\[\|^read \|^generated-by\|^wrote \|^Annotated " $(3); exit $$status
+endef
+
+# These read the build as it stands and remake none of it, so they can run
+# beside a flow run; a missing input stops them
+need = @for file in $(1); do [ -r "$$file" ] || { echo "$@: no $$file, make it first"; exit 1; }; done
+
+# A bad input must make the check fail on the fault named in its pattern
+define expect_failure
+	@if [ $(2) -eq 0 ]; then echo "$(1): the check passed the bad input"; exit 1; fi
+	@grep -q $(3) $(4) || { echo "$(1): the check failed, but not on the fault"; exit 1; }
+	@echo "$(1): the fault was caught"
+endef
+
+# ----------------------------------------------------------------------------
+# Shared inputs
+# ----------------------------------------------------------------------------
+
+$(TARGET_STAMPS)/cells.md5: scripts/cell_models.py FORCE
+	$(call stamp,scripts/cell_models.py $(wildcard $(KIT_VERILOG)/*.v))
+
+$(CELL_MODELS): $(TARGET_STAMPS)/cells.md5
+	@python3 scripts/cell_models.py $(KIT_VERILOG) $@
+
+$(TARGET_STAMPS)/layout_v.md5: FORCE
+	@test -n "$(LAYOUT_DB)" || { echo "no layout database in $(BUILD)"; exit 1; }
+	$(call stamp,$(LAYOUT_DB))
+
+$(LAYOUT_V): $(TARGET_STAMPS)/layout_v.md5
+	@mkdir -p $(TARGET_LOGS)
+	@NETLIST_DB=$(LAYOUT_DB) NETLIST_OUT=$@ $(PNR) -exit -no_splash scripts/write_netlist.tcl \
+	  > $(TARGET_LOGS)/write_netlist.log 2>&1 || { tail -n 5 $(TARGET_LOGS)/write_netlist.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+clock_vars = CLOCK_DB=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=$(SDC) CLOCK_SDC_FILES="$(SDC_FILES)" CLOCK_SPEF=$(3)
+
+clock-report:
+	@test -n "$(LAYOUT_DB)" || { echo "clock-report: no layout database in $(BUILD)"; exit 1; }
+	@status=0; for corner in ss ff; do \
+	  $(MAKE) --no-print-directory clock-report-corner CORNER=$$corner || status=1; \
+	done; exit $$status
+
+clock-report-corner:
+	$(call run_target,scripts/clock_report.tcl,$(call clock_vars,$(LAYOUT_DB),$(CORNER),$(LAYOUT_SPEF)),$(TARGET_LOGS)/clock_report_$(CORNER).log)
+
+# The same layout with its clock trees taken out
+clock-report-bad:
+	@test -n "$(LAYOUT_DB)" || { echo "clock-report-bad: no layout database in $(BUILD)"; exit 1; }
+	@mkdir -p $(TARGET_CASES) $(TARGET_LOGS)
+	@CASE_DB=$(LAYOUT_DB) CASE_OUT=$(TARGET_CASES)/clock_no_tree.odb \
+	  $(PNR) -exit -no_splash tests/cases/clock_no_tree/make_case.tcl > $(TARGET_LOGS)/clock_no_tree_case.log 2>&1 \
+	  || { tail -n 5 $(TARGET_LOGS)/clock_no_tree_case.log; exit 1; }
+	@RESULTS=$(BUILD) $(call clock_vars,$(TARGET_CASES)/clock_no_tree.odb,ss,) \
+	  $(PNR) -exit -no_splash scripts/clock_report.tcl > $(TARGET_LOGS)/clock_no_tree.log 2>&1; \
+	  echo $$? > $(TARGET_CASES)/clock_no_tree.status
+	@grep "^FAIL" $(TARGET_LOGS)/clock_no_tree.log | head -n 4
+	$(call expect_failure,clock-report-bad,$$(cat $(TARGET_CASES)/clock_no_tree.status),"^FAIL  core_clk: no clock tree",$(TARGET_LOGS)/clock_no_tree.log)
+
+# ----------------------------------------------------------------------------
+# Threshold voltage mix and clock gating
+# ----------------------------------------------------------------------------
+
+vt-share:
+	$(call need,$(NETLIST))
+	@status=0; for design in $(NETLIST) $(LAYOUT_DB); do \
+	  $(MAKE) --no-print-directory vt-share-one DESIGN=$$design || status=1; \
+	done; exit $$status
+
+gated-flops:
+	$(call need,$(NETLIST))
+	@status=0; for design in $(NETLIST) $(LAYOUT_DB); do \
+	  $(MAKE) --no-print-directory gated-flops-one DESIGN=$$design || status=1; \
+	done; exit $$status
+
+vt-share-one:
+	$(call run_target,scripts/vt_share.tcl,VT_DESIGN=$(DESIGN),$(TARGET_LOGS)/vt_share_$(notdir $(DESIGN)).log)
+
+gated-flops-one:
+	$(call run_target,scripts/gated_flops.tcl,GATED_DESIGN=$(DESIGN),$(TARGET_LOGS)/gated_flops_$(notdir $(DESIGN)).log)
+
+# The synthesized netlist with every RVT cell made SLVT
+vt-share-bad:
+	$(call need,$(NETLIST))
+	@mkdir -p $(TARGET_CASES) $(TARGET_LOGS)
+	@python3 tests/cases/slvt_heavy/make_case.py $(NETLIST) $(TARGET_CASES)/slvt_heavy.v
+	@RESULTS=$(BUILD) VT_DESIGN=$(TARGET_CASES)/slvt_heavy.v $(PNR) -exit -no_splash scripts/vt_share.tcl \
+	  > $(TARGET_LOGS)/slvt_heavy.log 2>&1; echo $$? > $(TARGET_CASES)/slvt_heavy.status
+	@grep "^vt_share: " $(TARGET_LOGS)/slvt_heavy.log
+	$(call expect_failure,vt-share-bad,$$(cat $(TARGET_CASES)/slvt_heavy.status),"^vt_share: FAIL. SLVT",$(TARGET_LOGS)/slvt_heavy.log)
+
+# The synthesized netlist with the clock gates of lanes 0 to 2 bypassed
+gated-flops-bad:
+	$(call need,$(NETLIST))
+	@mkdir -p $(TARGET_CASES) $(TARGET_LOGS)
+	@python3 tests/cases/gates_bypassed/make_case.py $(NETLIST) $(TARGET_CASES)/gates_bypassed.v
+	@RESULTS=$(BUILD) GATED_DESIGN=$(TARGET_CASES)/gates_bypassed.v $(PNR) -exit -no_splash scripts/gated_flops.tcl \
+	  > $(TARGET_LOGS)/gates_bypassed.log 2>&1; echo $$? > $(TARGET_CASES)/gates_bypassed.status
+	@grep "^gated_flops: " $(TARGET_LOGS)/gates_bypassed.log
+	$(call expect_failure,gated-flops-bad,$$(cat $(TARGET_CASES)/gates_bypassed.status),"^gated_flops: FAIL. [0-9.]*% of",$(TARGET_LOGS)/gates_bypassed.log)
+
+# ----------------------------------------------------------------------------
+# Utilization by stage
+# ----------------------------------------------------------------------------
+
+STAGE_DBS := floorplan:$(BUILD)/floorplan.odb pdn:$(BUILD)/pdn.odb placed:$(BUILD)/placed.odb \
+             cts:$(BUILD)/cts.odb routed:$(BUILD)/routed.odb final:$(BUILD)/final/$(TOP).odb
+
+utilization:
+	@mkdir -p $(TARGET_LOGS)
+	@status=0; stages=""; for pair in $(STAGE_DBS); do \
+	  stage=$${pair%%:*}; design=$${pair#*:}; \
+	  [ -f $$design ] || continue; stages="$$stages $$stage"; \
+	  RESULTS=$(BUILD) UTIL_STAGE=$$stage UTIL_DESIGN=$$design $(PNR) -exit -no_splash scripts/utilization.tcl \
+	    > $(TARGET_LOGS)/utilization_$$stage.log 2>&1 || status=1; \
+	  grep "^utilization [a-z]\|^   \|FAIL" $(TARGET_LOGS)/utilization_$$stage.log; \
+	done; \
+	[ -n "$$stages" ] || { echo "utilization: FAIL, no stage database in $(BUILD)"; exit 1; }; \
+	[ $$status -eq 0 ] || exit 1; echo "utilization: PASS, reported for$$stages"
+
+# A placed DEF cut off halfway
+utilization-bad:
+	$(call need,$(BUILD)/placed.def)
+	@mkdir -p $(TARGET_CASES) $(TARGET_LOGS)
+	@python3 tests/cases/def_truncated/make_case.py $(BUILD)/placed.def $(TARGET_CASES)/def_truncated.def
+	@RESULTS=$(BUILD) UTIL_STAGE=placed UTIL_DESIGN=$(TARGET_CASES)/def_truncated.def $(PNR) -exit -no_splash \
+	  scripts/utilization.tcl > $(TARGET_LOGS)/def_truncated.log 2>&1; echo $$? > $(TARGET_CASES)/def_truncated.status
+	@grep "^utilization: " $(TARGET_LOGS)/def_truncated.log
+	$(call expect_failure,utilization-bad,$$(cat $(TARGET_CASES)/def_truncated.status),"^utilization: FAIL. cannot read",$(TARGET_LOGS)/def_truncated.log)
+
+# ----------------------------------------------------------------------------
+# Reset and scan simulations
+# ----------------------------------------------------------------------------
+
+sim_vars = SIM="$(SIM)" SIM_NETLIST_FLAGS="$(SIM_NETLIST_FLAGS)" SIM_LIBRARY_FLAG="$(SIM_LIBRARY_FLAG)" \
+           SIM_TOP_FLAG="$(SIM_TOP_FLAG)" CELL_MODELS=$(CELL_MODELS)
+
+reset-xcheck: $(CELL_MODELS)
+	$(call need,$(NETLIST))
+	@$(sim_vars) scripts/reset_xcheck.sh $(NETLIST) $(TARGETS)/reset_xcheck
+
+# The synthesized netlist with the reset taken off the pix_tready register
+reset-xcheck-bad: $(CELL_MODELS)
+	$(call need,$(NETLIST))
+	@mkdir -p $(TARGET_CASES)
+	@python3 tests/cases/reset_missing/make_case.py $(NETLIST) $(TARGET_CASES)/reset_missing.v
+	@$(sim_vars) scripts/reset_xcheck.sh $(TARGET_CASES)/reset_missing.v $(TARGET_CASES)/reset_missing; \
+	  echo $$? > $(TARGET_CASES)/reset_missing.status
+	$(call expect_failure,reset-xcheck-bad,$$(cat $(TARGET_CASES)/reset_missing.status),"pix_tready is unknown",$(TARGET_CASES)/reset_missing/reset_xcheck.log)
+
+scan-shift: $(LAYOUT_V) $(CELL_MODELS)
+	$(call need,$(CHAINS))
+	@$(sim_vars) scripts/scan_shift.sh $(LAYOUT_V) $(CHAINS) $(TARGETS)/scan_shift
+
+# The layout's netlist with one flop cut out of chain 5
+scan-shift-bad: $(LAYOUT_V) $(CELL_MODELS)
+	$(call need,$(CHAINS))
+	@mkdir -p $(TARGET_CASES)
+	@python3 tests/cases/scan_broken/make_case.py $(LAYOUT_V) $(CHAINS) $(TARGET_CASES)/scan_broken.v
+	@$(sim_vars) scripts/scan_shift.sh $(TARGET_CASES)/scan_broken.v $(CHAINS) $(TARGET_CASES)/scan_broken; \
+	  echo $$? > $(TARGET_CASES)/scan_broken.status
+	$(call expect_failure,scan-shift-bad,$$(cat $(TARGET_CASES)/scan_broken.status),"chain  5. .* [1-9][0-9]* wrong",$(TARGET_CASES)/scan_broken/scan_shift.log)
+
+# ----------------------------------------------------------------------------
+# Power at idle and one beat in four
+# ----------------------------------------------------------------------------
+
+power_vars = $(sim_vars) PNR="$(PNR)" RESULTS=$(BUILD) TARGET_THREADS=$(TARGET_THREADS) \
+             POWER_SDC=$(SDC) POWER_SPEF=$(LAYOUT_SPEF)
+
+power-ratios: $(LAYOUT_V) $(CELL_MODELS)
+	@$(power_vars) scripts/power_ratios.sh $(LAYOUT_DB) $(LAYOUT_V) $(TARGETS)/power
+
+# The layout's netlist with the lane stage clock gates held open
+power-ratios-bad: $(LAYOUT_V) $(CELL_MODELS)
+	@mkdir -p $(TARGET_CASES)
+	@python3 tests/cases/lane_gates_open/make_case.py $(LAYOUT_V) $(TARGET_CASES)/lane_gates_open.v
+	@$(power_vars) scripts/power_ratios.sh $(LAYOUT_DB) $(TARGET_CASES)/lane_gates_open.v $(TARGET_CASES)/lane_gates_open; \
+	  echo $$? > $(TARGET_CASES)/lane_gates_open.status
+	$(call expect_failure,power-ratios-bad,$$(cat $(TARGET_CASES)/lane_gates_open.status),"^FAIL  idle standard-cell power",$(TARGET_CASES)/lane_gates_open/power_ratios.log)
 
 FORCE:

@@ -13,7 +13,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(PICTURE_DEF)
 
 # The mesh on M8 and M9 would hide the cells
-save_image -width 3000 \
+save_image -width 1400 \
   -display_option {Layers/M8 false} \
   -display_option {Layers/M9 false} \
   $::env(PICTURE_PNG)

@@ -87,6 +87,7 @@ close $report
 
 write_db  $results_dir/placed.odb
 write_def $results_dir/placed.def
+write_verilog $results_dir/placed.v
 
 # Routes are estimated for congestion only; placed.odb keeps none of them
 tee -file $reports_dir/place_congestion.rpt {global_route -verbose -allow_congestion}
