@@ -23,6 +23,11 @@ PNR   ?= laypnr -no_init -threads $(PNR_THREADS)
 SIM   ?= poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 EQUIV ?= eqcheck
 
+# A netlist runs from X with the kit's cell models, given as a library file
+SIM_NETLIST_FLAGS ?= -nospecify --timescale 1ns/1ps
+SIM_LIBRARY_FLAG  ?= -v
+SIM_TOP_FLAG      ?= --top
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
