@@ -131,6 +131,10 @@ slot                                        only when filling
 reset and a transfer between clocks         see section 5
 ==========================================  ==========================================================
 
+Each event is counted at a fixed edge. cal_length and pix_length are counted
+at edge L+1, where L is the edge of the row's last beat, and tag_mismatch and
+bad_slot at edge f+2, where f is the edge of the row's first beat.
+
 The clear of STATUS bits crosses from cfg_clk to core_clk as a strobe, which
 the core side cuts to one core cycle so that it acts exactly once. It acts at
 the core edge after the cfg edge at which the write commits. Status bits and

@@ -241,6 +241,10 @@ empty.
   carries T become empty, a filling slot when its row ends. Otherwise R stays
   full and is read by the next pixel row.
 
+A pixel row of one beat is released one edge later than a longer row,
+because its tag is registered at the edge that ends it. The next calibration
+row can then start one cycle later.
+
 The last rule pairs rows by tag. A lost calibration row costs one pixel row,
 which has no records, and the next pixel row finds its own slot. A lost pixel
 row leaves a stale slot, which the next pixel row releases together with its
@@ -338,7 +342,9 @@ it.
 
 The set of the next slot to be read is sent to the lanes through two
 register stages, once the current row's first beat has passed S1, the stage
-at which a lane takes its set. The next slot is then armed. Each lane keeps
+at which a lane takes its set. The next slot is then armed. The set leaves the row controller two edges
+after the current row's first beat and is in every lane two edges later, so
+rows of four beats or more can follow each other without a gap. Each lane keeps
 the current row's set and takes the next row's set with that row's first
 beat, so rows of different heads follow back to back. After a tag mismatch
 that keeps a slot (section 5.3) the set of the slot to be read next is sent
