@@ -68,6 +68,7 @@
       "+test=csr",
       "+test=alignment",
       "+test=errors",
+      "+test=short_rows",
       "+test=resets"
     ]
   },

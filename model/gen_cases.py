@@ -304,6 +304,59 @@ def case_errors(rng):
         if pix is not None:
             c = latest(0, min(i + 1, len(rows) - 1))
             plan.pix(f"p{i}", tags[i], after=f"c{c}", **pix)
+
+    tags = iter(interleaved_tags(rng, 17))
+    for block in range(3):
+        stale_meets_filling(plan, f"s{block}", tags)
+    kept_slot_read_twice(plan, "k", tags)
+    return plan
+
+
+def stale_meets_filling(plan, name, tags):
+    """A lost pixel row, then a pixel row that ends while its own calibration row fills."""
+    lost, own, following, filler = (next(tags) for _ in range(4))
+    plan.cal(f"c{name}l", lost)
+
+    # the own calibration row has started at the pixel row's first beat and
+    # cannot end before the pixel row's last beat, so the filling slot is released
+    plan.cal(f"c{name}o", own)
+    plan.gate_beat(f"c{name}o", 128, f"p{name}o")
+    plan.pix(f"p{name}o", own, after=(f"c{name}o", 1))
+
+    plan.cal(f"c{name}n", following)
+    plan.pix(f"p{name}n", following)
+    plan.cal(f"c{name}f", filler)
+    plan.pix(f"p{name}f", filler)
+
+
+def kept_slot_read_twice(plan, name, tags):
+    """A foreign pixel row reads a slot that is kept and read again by its own row."""
+    first, second, third, fourth, foreign = (next(tags) for _ in range(5))
+    for label, tag in (("a", first), ("b", second), ("c", third)):
+        plan.cal(f"c{name}{label}", tag)
+
+    # all three slots are full, and the fourth calibration row waits at its first beat
+    plan.pix(f"p{name}x", foreign, after=f"c{name}c")
+    plan.cal(f"c{name}d", fourth)
+    for label, tag in (("a", first), ("b", second), ("c", third), ("d", fourth)):
+        plan.pix(f"p{name}{label}", tag)
+
+
+def case_short_rows(rng):
+    plan = Plan(rng, head_setup(rng))
+    tags = interleaved_tags(rng, 21)
+    lengths = [1, 1, 2, 1, 3, 1, 2, 1, 1, 4, 1, 1, 1, 2, 3, 1, 1, 1, 256, 1, 1]
+
+    # every third pixel row waits until three slots are full, so the two after it
+    # start as soon as their slots are armed
+    for n, tag in enumerate(tags):
+        plan.cal(f"c{n}", tag)
+    for n, (tag, length) in enumerate(zip(tags, lengths)):
+        if n == 9:
+            plan.pix("x", make_tag(model.tag_head(tag) ^ 4, model.tag_row(tag)), after="c11",
+                     length=1, tlast_at=0)
+        after = f"c{min(n + 2, len(tags) - 1)}" if n % 3 == 0 and n != 9 else None
+        plan.pix(f"p{n}", tag, after=after, length=length, tlast_at=length - 1)
     return plan
 
 
@@ -372,6 +425,7 @@ CASES = {
     "cal_late": (case_cal_late, 15),
     "cal_ahead": (case_cal_ahead, 16),
     "errors": (case_errors, 17),
+    "short_rows": (case_short_rows, 20),
     "reset_mid_row": (case_reset_mid_row, 18),
     "alignment": (case_alignment, 19),
 }

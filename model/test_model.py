@@ -401,6 +401,24 @@ def test_timing_check_rejects_ungated_case():
     raise AssertionError("an order-dependent case was accepted")
 
 
+def test_errors_case_releases_a_filling_slot_in_every_slot():
+    import gen_cases
+    build, seed = gen_cases.CASES["errors"]
+    trace = model.run_case(build(random.Random(seed)).build()).trace
+    discarded = [entry[1] for entry in trace if entry[0] == "cal_end" and entry[4] == model.EMPTY]
+    assert sorted(discarded) == [0, 1, 2]
+
+
+def test_cases_read_a_kept_slot_again():
+    import gen_cases
+    for name in ("errors", "short_rows"):
+        build, seed = gen_cases.CASES[name]
+        trace = model.run_case(build(random.Random(seed)).build()).trace
+        starts = [entry for entry in trace if entry[0] == "pix_start"]
+        assert any(first[1] == second[1] and first[4] and not second[4]
+                   for first, second in zip(starts, starts[1:])), name
+
+
 def test_case_files_format():
     import gen_cases
     with tempfile.TemporaryDirectory() as folder:

@@ -891,6 +891,24 @@ module fayette_lin_tb;
     progress_edge = edge_count;
   endtask
 
+  // The sources are released once the reset holds the core logic, so both
+  // streams offer a beat through the rest of a longer reset and the pixel
+  // beat waits on until its calibration row is in.
+  localparam int OFFER_RESET_CYCLES = 16;
+
+  task automatic core_reset_with_offers();
+    @(posedge core_clk);
+    core_rst_n <= #(drive_ns) 1'b0;
+    repeat (6) @(posedge core_clk);
+    pix_pause_at <= #(drive_ns) 32'h7FFF_FFFF;
+    cal_pause_at <= #(drive_ns) 32'h7FFF_FFFF;
+    repeat (OFFER_RESET_CYCLES - 6) @(posedge core_clk);
+    if (!(pix_tvalid && cal_tvalid)) fail("no beats offered during core_rst_n");
+    core_rst_n <= #(drive_ns) 1'b1;
+    @(posedge core_clk);
+    progress_edge = edge_count;
+  endtask
+
   task automatic pulse_cfg_reset();
     @(posedge cfg_clk);
     cfg_rst_n <= #(drive_ns) 1'b0;
@@ -1224,20 +1242,59 @@ module fayette_lin_tb;
     report_steady_figures(1'b0);
   endtask
 
+  // Rows of one to four beats whose next slot is already full, so every row
+  // starts in the first cycle that its slot is armed.
+  task automatic test_short_rows();
+    source_pace   = PACE_STEADY;
+    sink_mode     = SINK_READY;
+    pin_filler    = 1'b1;
+    latency_track = 1'b1;
+    latency_exact = 1'b1;
+    run_case(case_name == "" ? "short_rows" : case_name);
+  endtask
+
   task automatic test_stream_case(input string name, input sink_t sink);
     set_random_timing();
     sink_mode = sink;
     run_case(case_name == "" ? name : case_name);
   endtask
 
-  // Idle: two heads trigger on periods written here, one of them
-  // fractional, from an enable written at a known edge, and the accumulator
-  // is followed cycle by cycle. The case's periods are restored after.
+  // Idle: every head triggers on its own sequence of line periods, each
+  // written in the middle of the line before it, so it takes effect from the
+  // next trigger. The fractions take the phase through low bits of all ones
+  // and all zeros, the fourth line clears bit 19 of the period and the fifth
+  // is long enough to set every phase bit.
+  localparam int IDLE_LINES = 5;
+  localparam int IDLE_CYCLES_LIMIT = 90000;
+  localparam logic [23:0] IDLE_PERIODS [HEADS][IDLE_LINES] = '{
+    '{24'h080200, 24'h080201, 24'h0802FF, 24'h101F01, 24'hFFFF11},
+    '{24'h080201, 24'h080255, 24'h0802AA, 24'h101F01, 24'hFFFF30},
+    '{24'h080201, 24'h080233, 24'h0802CC, 24'h101F01, 24'hFFFF4F},
+    '{24'h080280, 24'h080201, 24'h08027F, 24'h101F01, 24'hFFFF6E},
+    '{24'h080201, 24'h0802F0, 24'h08020F, 24'h101F01, 24'hFFFF8D},
+    '{24'h0802FE, 24'h080201, 24'h080202, 24'h101FFF, 24'hFFFFAC},
+    '{24'h080202, 24'h0802FD, 24'h080201, 24'h101F01, 24'hFFFFCB},
+    '{24'h0802AA, 24'h080255, 24'h080203, 24'h101FFE, 24'hFFFFEA}};
+
+  function automatic int fewest_triggers();
+    int count;
+    count = trigger_count[0];
+    for (int h = 1; h < HEADS; h++) if (trigger_count[h] < count) count = trigger_count[h];
+    return count;
+  endfunction
+
+  function automatic int most_triggers();
+    int count;
+    count = trigger_count[0];
+    for (int h = 1; h < HEADS; h++) if (trigger_count[h] > count) count = trigger_count[h];
+    return count;
+  endfunction
+
   task automatic test_idle();
-    int          heads [2];
-    logic [31:0] periods [2];
-    logic [31:0] saved [2];
+    logic [31:0] saved_period  [HEADS];
+    logic [31:0] saved_trigger [HEADS];
     realtime     idle_from;
+    longint      start;
     source_pace = PACE_STEADY;
     sink_mode   = SINK_READY;
     pin_filler  = 1'b1;
@@ -1245,28 +1302,48 @@ module fayette_lin_tb;
     if (n_cal != 0 || n_pix != 0 || n_out != 0) fail("the idle case carries beats");
     apply_case_registers();
 
-    heads   = '{2, 5};
-    periods = '{32'h0008_01C0, 32'h0008_0055};
-    for (int k = 0; k < 2; k++) begin
-      saved[k] = head_model[heads[k]][REG_LINE_PERIOD];
-      csr_write(head_address(heads[k], REG_TRIGGER), 32'h0);
-      csr_write(head_address(heads[k], REG_LINE_PERIOD), periods[k]);
+    for (int h = 0; h < HEADS; h++) begin
+      saved_period[h]  = head_model[h][REG_LINE_PERIOD];
+      saved_trigger[h] = head_model[h][REG_TRIGGER];
+      csr_write(head_address(h, REG_TRIGGER), 32'h0);
+      csr_write(head_address(h, REG_LINE_PERIOD), 32'(IDLE_PERIODS[h][0]));
     end
     wait_cycles(8);
-    for (int k = 0; k < 2; k++) start_exact_trigger(heads[k]);
+    for (int h = 0; h < HEADS; h++) begin
+      start_exact_trigger(h);
+      trigger_count[h] = 0;
+    end
     idle_from = $realtime;
-    for (int k = 0; k < 2; k++) csr_write(head_address(heads[k], REG_TRIGGER), 32'h1);
-    for (int k = 0; k < 2; k++) trigger_count[heads[k]] = 0;
-    wait_cycles(3 * 2050 + 64);
-    for (int k = 0; k < 2; k++)
-      if (trigger_count[heads[k]] != 3) fail($sformatf("head %0d gave %0d line triggers", heads[k], trigger_count[heads[k]]));
-    $display("FIGURE idle_from_ns %0.3f", idle_from);
-    $display("FIGURE idle_to_ns %0.3f", $realtime);
-    for (int k = 0; k < 2; k++) csr_write(head_address(heads[k], REG_TRIGGER), 32'h0);
+    start = edge_count;
+    for (int h = 0; h < HEADS; h++) csr_write(head_address(h, REG_TRIGGER), 32'h1);
+
+    // each line's successor is written well clear of both of its triggers
+    for (int line = 1; line < IDLE_LINES; line++) begin
+      while (fewest_triggers() < line - 1) wait_cycles(1);
+      wait_cycles(400);
+      if (most_triggers() != line - 1) fail($sformatf("a head ended line %0d within 400 cycles of another", line));
+      for (int h = 0; h < HEADS; h++)
+        csr_write(head_address(h, REG_LINE_PERIOD), 32'(IDLE_PERIODS[h][line]));
+      if (line == 3) begin
+        while (fewest_triggers() < 3) wait_cycles(1);
+        $display("FIGURE idle_from_ns %0.3f", idle_from);
+        $display("FIGURE idle_to_ns %0.3f", $realtime);
+      end
+    end
+    while (fewest_triggers() < IDLE_LINES) begin
+      if (edge_count - start > IDLE_CYCLES_LIMIT) fail("the heads did not finish their idle lines");
+      wait_cycles(1);
+    end
+    wait_cycles(64);
+    for (int h = 0; h < HEADS; h++)
+      if (trigger_count[h] != IDLE_LINES) fail($sformatf("head %0d gave %0d line triggers", h, trigger_count[h]));
+
+    for (int h = 0; h < HEADS; h++) csr_write(head_address(h, REG_TRIGGER), 32'h0);
     wait_cycles(4);
-    for (int k = 0; k < 2; k++) begin
-      exact_trigger[heads[k]] = 1'b0;
-      csr_write(head_address(heads[k], REG_LINE_PERIOD), saved[k]);
+    for (int h = 0; h < HEADS; h++) begin
+      exact_trigger[h] = 1'b0;
+      csr_write(head_address(h, REG_LINE_PERIOD), saved_period[h]);
+      csr_write(head_address(h, REG_TRIGGER), saved_trigger[h]);
     end
 
     wait_cycles(QUIET_CYCLES);
@@ -1501,8 +1578,27 @@ module fayette_lin_tb;
     expect_status(expected, "after one more pair of events");
   endtask
 
+  // A STATUS write with the planned commit edge, address and data together.
+  task automatic clear_status_at(input logic [3:0] bits, input longint commit);
+    if (edge_count > commit - 2 || commit % 2 != 0) fail("STATUS clear planned too late or off a cfg edge");
+    while (edge_count != commit - 2) @(posedge core_clk);
+    csr_awvalid <= #(drive_ns) 1'b1;
+    csr_awaddr  <= #(drive_ns) STATUS_ADDRESS;
+    csr_wvalid  <= #(drive_ns) 1'b1;
+    csr_wdata   <= #(drive_ns) 32'(bits);
+    csr_wstrb   <= #(drive_ns) 4'h1;
+    @(posedge cfg_clk);
+    if (!(csr_awready && csr_wready) || edge_count != commit) fail("STATUS clear not taken at its planned edge");
+    csr_awvalid <= #(drive_ns) 1'b0;
+    csr_wvalid  <= #(drive_ns) 1'b0;
+    csr_bready  <= #(drive_ns) 1'b1;
+    do @(posedge cfg_clk); while (!csr_bvalid);
+    csr_bready <= #(drive_ns) 1'b0;
+  endtask
+
   // The clear of cal_length meets the event at edge offsets around its
-  // commit. Either order is allowed, but bit and counter must agree.
+  // commit. The clear acts at edge commit + 1 and the event is counted one
+  // edge after the beat, so at offset 0 both meet and the event wins.
   task automatic test_clear_against_event();
     logic [31:0] count;
     logic [31:0] status;
@@ -1521,19 +1617,7 @@ module fayette_lin_tb;
       commit = edge_count + 12;
       cal_hold_until = commit + offset - 1;
       push_short_calibration(14'h0321);
-      while (edge_count != commit - 2) @(posedge core_clk);
-      csr_awvalid <= #(drive_ns) 1'b1;
-      csr_awaddr  <= #(drive_ns) STATUS_ADDRESS;
-      csr_wvalid  <= #(drive_ns) 1'b1;
-      csr_wdata   <= #(drive_ns) 32'h1;
-      csr_wstrb   <= #(drive_ns) 4'h1;
-      @(posedge cfg_clk);
-      if (!(csr_awready && csr_wready) || edge_count != commit) fail("STATUS clear not taken at its planned edge");
-      csr_awvalid <= #(drive_ns) 1'b0;
-      csr_wvalid  <= #(drive_ns) 1'b0;
-      csr_bready  <= #(drive_ns) 1'b1;
-      do @(posedge cfg_clk); while (!csr_bvalid);
-      csr_bready <= #(drive_ns) 1'b0;
+      clear_status_at(4'h1, commit);
       wait_traffic();
       if (cal_accept_edge[cal_accepted - 1] != commit + offset)
         fail($sformatf("calibration event at edge %0d, planned for %0d", cal_accept_edge[cal_accepted - 1], commit + offset));
@@ -1543,8 +1627,8 @@ module fayette_lin_tb;
       wait_cycles(8);
       csr_read(CAL_LENGTH_ADDRESS, count);
       csr_read(STATUS_ADDRESS, status);
-      if (!((count == 1 && status[0]) || (count == 0 && !status[0])))
-        fail($sformatf("clear %0d edges from a cal_length event left count %0d and bit %b", offset, count, status[0]));
+      if (count != 32'(offset >= 0) || status[0] != (offset >= 0))
+        fail($sformatf("clear %0d edges before a cal_length event left count %0d and bit %b", offset, count, status[0]));
     end
   endtask
 
@@ -1573,13 +1657,88 @@ module fayette_lin_tb;
 
   // ------------------------------------------------------------------ errors
 
+  // Calibration rows A and B of one beat each and a pixel row B of one
+  // beat. The pixel row meets A's slot, which is bad, and releases both
+  // slots: cal_length twice, then pix_length, tag_mismatch and bad_slot once.
+  localparam logic [13:0] GROUP_TAG_A = 14'h0A5A;
+  localparam logic [13:0] GROUP_TAG_B = 14'h25A5;
+  localparam int          GROUP_EVENTS [4] = '{2, 1, 1, 1};
+
+  localparam int EVENT_CAL_LENGTH = 0;
+  localparam int EVENT_PIX_LENGTH = 1;
+
+  logic [31:0] status_expected [5];
+
+  task automatic count_group_events(input int skip = -1);
+    for (int i = 0; i < 4; i++) begin
+      if (i == skip) continue;
+      status_expected[1 + i] += 32'(GROUP_EVENTS[i]);
+      status_expected[0][i] = 1'b1;
+    end
+  endtask
+
+  task automatic push_mismatch_group();
+    push_short_calibration(GROUP_TAG_A, pix_queue.size());
+    push_short_calibration(GROUP_TAG_B, pix_queue.size());
+    push_short_pixel(GROUP_TAG_B, cal_queue.size());
+  endtask
+
+  // A clear of one STATUS bit lands `offset` edges before that bit's event.
+  // cal_length and pix_length are counted at L + 1 and tag_mismatch and
+  // bad_slot at f + 2, and the clear acts at the edge after its commit.
+  task automatic clear_meets_event(input int event_bit, input int offset);
+    longint commit;
+    longint planned;
+    longint accepted;
+    string  what;
+
+    // a group before, so the counter holds a count to clear
+    push_mismatch_group();
+    wait_traffic();
+    count_group_events();
+
+    push_short_calibration(GROUP_TAG_A, pix_queue.size());
+    if (event_bit != EVENT_CAL_LENGTH) push_short_calibration(GROUP_TAG_B, pix_queue.size());
+    wait_traffic();
+    wait_cycles(24);
+
+    // hold and beat are set together, so every process sees both or neither
+    @(posedge cfg_clk);
+    commit  = edge_count + 16;
+    planned = event_bit <= EVENT_PIX_LENGTH ? commit + offset : commit + offset - 1;
+    if (event_bit == EVENT_CAL_LENGTH) begin
+      cal_hold_until = planned - 1;
+      push_short_calibration(GROUP_TAG_B, pix_queue.size());
+    end else begin
+      pix_hold_until = planned - 1;
+    end
+    push_short_pixel(GROUP_TAG_B, cal_queue.size());
+    clear_status_at(4'(1 << event_bit), commit);
+    wait_traffic();
+    accepted = event_bit == EVENT_CAL_LENGTH ? cal_accept_edge[cal_accepted - 1] : pix_accept_edge[pix_accepted - 1];
+    if (accepted != planned) fail($sformatf("event beat accepted at edge %0d, planned for %0d", accepted, planned));
+    cal_hold_until = 0;
+    pix_hold_until = 0;
+
+    count_group_events(event_bit);
+    status_expected[1 + event_bit] = 32'(offset >= 0);
+    status_expected[0][event_bit]  = offset >= 0;
+    wait_cycles(8);
+    what = $sformatf("STATUS clear %0d edges before event %0d", offset, event_bit);
+    expect_status(status_expected, what);
+  endtask
+
   task automatic test_errors();
-    logic [31:0] expected [5];
     set_random_timing();
     run_case(case_name == "" ? "errors" : case_name);
     csr_write(STATUS_ADDRESS, 32'hF);
-    expected = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
-    expect_status(expected, "after clearing the errors case");
+    status_expected = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    expect_status(status_expected, "after clearing the errors case");
+
+    source_pace = PACE_STEADY;
+    for (int event_bit = 0; event_bit < 4; event_bit++)
+      for (int offset = -2; offset <= 2; offset++)
+        clear_meets_event(event_bit, offset);
   endtask
 
   // ------------------------------------------------------------------ resets
@@ -1717,6 +1876,17 @@ module fayette_lin_tb;
     counts_before = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
     expect_status(counts_before, "status after both resets");
     expect_all_registers("after both resets");
+
+    // core_rst_n alone with a row offered on both streams while it holds
+    pix_pause_at = pix_queue.size();
+    cal_pause_at = cal_queue.size();
+    push_row(4, 9);
+    source_pace = PACE_STEADY;
+    core_reset_with_offers();
+    source_pace = PACE_RANDOM;
+    wait_traffic();
+    wait_cycles(QUIET_CYCLES);
+    expect_status(counts_before, "status after a reset with beats offered");
 
     test_clear_against_cfg_reset();
     test_clear_against_core_reset();
@@ -1884,6 +2054,7 @@ module fayette_lin_tb;
       "csr":          test_csr();
       "alignment":    test_alignment();
       "errors":       test_errors();
+      "short_rows":   test_short_rows();
       "resets":       test_resets();
       default:        fail({"unknown test ", test_name});
     endcase
