@@ -67,6 +67,16 @@ in this folder, named after the run.
      - -
      - -
      - fn-01.rst
+   * - fn-02
+     - 8827bf2
+     - bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - fn-02.rst
 
 Area is the standard-cell and macro area that the tool reports (the SRAMs
 are 8,256 um2 of it). Overflow is that of the global route estimate at the
