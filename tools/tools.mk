@@ -23,6 +23,9 @@ PNR   ?= laypnr -no_init -threads $(PNR_THREADS)
 SIM   ?= poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 EQUIV ?= eqcheck
 
+# Options of the place-and-route tool's own, sourced by the clock tree stage
+PNR_HOOKS ?= tools/pnr_hooks.tcl
+
 # A netlist runs from X with the kit's cell models, given as a library file
 SIM_NETLIST_FLAGS ?= -nospecify --timescale 1ns/1ps
 SIM_LIBRARY_FLAG  ?= -v
