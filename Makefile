@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile    fayette_lin from netlist to placed layout
+# Makefile    fayette_lin from netlist to final layout and views
 # ============================================================================
 
 BUILD ?= build/fayette_lin
@@ -17,7 +17,8 @@ STAMPS := $(BUILD)/stamps
 LOGS   := $(BUILD)/logs
 TESTS  := $(BUILD)/tests
 
-.PHONY: all floorplan pdn place picture check-floorplan check-floorplan-bad FORCE
+.PHONY: all floorplan pdn place cts grt route final gds views lef lib_ss lib_ff netlist spef sdc
+.PHONY: picture check-floorplan check-floorplan-bad FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -80,10 +81,133 @@ pdn:       $(BUILD)/pdn.odb
 place:     $(BUILD)/placed.odb
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and final layout
+# ----------------------------------------------------------------------------
+
+# Options that only the place-and-route tool has (PNR_HOOKS, from the tool layer)
+export PNR_HOOKS
+
+LATE_COMMON  := $(FLOW_COMMON) flow/stage_common.tcl $(PNR_HOOKS)
+CTS_INPUTS   := $(BUILD)/placed.odb $(SDC_FILES) $(LATE_COMMON) flow/cts.tcl
+ROUTE_INPUTS := $(BUILD)/cts.odb $(SDC_FILES) $(LATE_COMMON) flow/route.tcl
+FINAL_INPUTS := $(BUILD)/routed.odb $(SDC_FILES) $(LATE_COMMON) flow/final.tcl
+
+FINAL := $(BUILD)/final/$(TOP)
+
+$(STAMPS)/cts.md5: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS),$(SDC) $(PNR))
+
+$(STAMPS)/route.md5: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(SDC) $(PNR))
+
+$(STAMPS)/final.md5: $(FINAL_INPUTS) FORCE
+	$(call stamp,$(FINAL_INPUTS),$(SDC) $(PNR))
+
+$(BUILD)/cts.odb $(BUILD)/cts.def &: $(STAMPS)/cts.md5
+	$(call run_stage,flow/cts.tcl,cts)
+
+# grt stops after repair on global routes, where changes are judged
+$(BUILD)/grt.odb: private export GLOBAL_ONLY := 1
+$(BUILD)/grt.odb: $(STAMPS)/route.md5
+	$(call run_stage,flow/route.tcl,grt)
+
+$(BUILD)/routed.odb $(BUILD)/routed.def &: $(STAMPS)/route.md5
+	$(call run_stage,flow/route.tcl,route)
+
+$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef &: $(STAMPS)/final.md5
+	$(call run_stage,flow/final.tcl,final)
+
+cts:   $(BUILD)/cts.odb
+grt:   $(BUILD)/grt.odb
+route: $(BUILD)/routed.odb
+final: $(FINAL).odb gds
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The SRAMs have no layout in the kit and stay empty cells
+PYTHON_EXE   ?= python3
+LAYOUT_VT    := R L SL
+LAYOUT_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach tag,$(LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+LAYOUT_GDS   := $(foreach tag,$(LAYOUT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_EMPTY    := fakeram_.*
+GDS_INPUTS   := $(FINAL).def flow/gds.py $(KLAYOUT_TECH) $(LAYOUT_LEFS) $(LAYOUT_GDS)
+
+$(STAMPS)/gds.md5: $(GDS_INPUTS) FORCE
+	$(call stamp,$(GDS_INPUTS),$(GDS_EMPTY))
+
+$(FINAL).gds: $(STAMPS)/gds.md5
+	@mkdir -p $(LOGS)
+	@echo "gds: log in $(LOGS)/gds.log"
+	@$(PYTHON_EXE) flow/gds.py --def $(FINAL).def --top $(TOP) --tech $(KLAYOUT_TECH) \
+	  --lef $(LAYOUT_LEFS) --gds $(LAYOUT_GDS) --allow-empty '$(GDS_EMPTY)' --out $@ \
+	  > $(LOGS)/gds.log 2>&1 || { tail -n 20 $(LOGS)/gds.log; exit 1; }
+
+gds: $(FINAL).gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS     := $(BUILD)/views
+VIEW_SDC  := $(VIEWS)/constraints/$(notdir $(SDC))
+
+# Timing views read the constraints without set_driving_cell, whose driver
+# would otherwise be counted into every arc
+$(VIEW_SDC): $(SDC_FILES)
+	@mkdir -p $(@D)
+	@for file in $(SDC_FILES); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+
+VIEW_INPUTS := $(FINAL).odb $(FINAL).spef $(SDC_FILES) $(FLOW_COMMON) flow/views.tcl
+
+$(STAMPS)/views.md5: $(VIEW_INPUTS) FORCE
+	$(call stamp,$(VIEW_INPUTS),$(SDC) $(PNR))
+
+define run_view
+	@mkdir -p $(LOGS)
+	@echo "$(2): log in $(LOGS)/$(2).log"
+	@RESULTS=$(BUILD) SDC=$(SDC) $(1) \
+	  $(PNR) -exit -no_splash flow/views.tcl > $(LOGS)/$(2).log 2>&1 \
+	  || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
+endef
+
+$(VIEWS)/$(TOP).lef: $(STAMPS)/views.md5
+	$(call run_view,VIEW=lef,view_lef)
+
+$(VIEWS)/$(TOP)_ss.lib: $(STAMPS)/views.md5 $(VIEW_SDC)
+	$(call run_view,VIEW=lib VIEW_SCENE=ss VIEW_SDC=$(VIEW_SDC),view_lib_ss)
+
+$(VIEWS)/$(TOP)_ff.lib: $(STAMPS)/views.md5 $(VIEW_SDC)
+	$(call run_view,VIEW=lib VIEW_SCENE=ff VIEW_SDC=$(VIEW_SDC),view_lib_ff)
+
+$(VIEWS)/$(TOP)_func.sdc: $(STAMPS)/views.md5
+	$(call run_view,VIEW=sdc,view_sdc)
+
+$(VIEWS)/$(TOP).v: $(FINAL).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP).spef: $(FINAL).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+lef:     $(VIEWS)/$(TOP).lef
+lib_ss:  $(VIEWS)/$(TOP)_ss.lib
+lib_ff:  $(VIEWS)/$(TOP)_ff.lib
+netlist: $(VIEWS)/$(TOP).v
+spef:    $(VIEWS)/$(TOP).spef
+sdc:     $(VIEWS)/$(TOP)_func.sdc
+views:   lef lib_ss lib_ff netlist spef sdc
+
+# ----------------------------------------------------------------------------
 # Picture of the latest stage
 # ----------------------------------------------------------------------------
 
-STAGE_DEFS  := floorplan.def pdn.def placed.def cts.def routed.def final.def
+STAGE_DEFS  := floorplan.def pdn.def placed.def cts.def routed.def final/$(TOP).def
 PICTURE_DEF  = $(lastword $(wildcard $(addprefix $(BUILD)/,$(STAGE_DEFS))))
 
 picture:

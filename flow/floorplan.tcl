@@ -94,7 +94,7 @@ puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, aspect %.2f" \
 # back with slot 1, facing the next tile. Odd tiles are mirrored, so the slot 2
 # pin edges of tiles 0 and 1 (and of tiles 2 and 3) share one channel, and the
 # outer SRAMs turn their backs to the ends of the strip.
-set cluster_width [expr {[up_to_grid [expr {($sram_slots - 1) * $sram_width + $sram_channel}] $site_width]
+set cluster_width [expr {[up_to_grid [expr {($sram_slots - 1) * $sram_width + $sram_channel + $sram_back_gap}] $site_width]
                          + [up_to_grid $sram_width $site_width]}]
 set tile_width    [expr {$core_width / $sram_pairs}]
 set end_gap       [to_grid [expr {($tile_width - $cluster_width) / 2.0}] $site_width]
@@ -107,17 +107,17 @@ if {$inner_gap - 2 * $sram_halo < $row_min_width} {
   error [format "gap of %.2f um between SRAM clusters is too narrow for tapped rows" $inner_gap]
 }
 
-# Offset of each slot from the cluster's west edge in SRAM widths and
-# channels, and its orientation
+# Offset of each slot from the cluster's west edge in SRAM widths, channels
+# and back-to-back gaps, and its orientation
 set cluster_slots {
-  0 {0 0 MY}
-  1 {1 1 R0}
-  2 {2 1 MY}
+  0 {0 0 0 MY}
+  1 {1 1 0 R0}
+  2 {2 1 1 MY}
 }
 set mirrored_slots {
-  0 {2 1 R0}
-  1 {1 0 MY}
-  2 {0 0 R0}
+  0 {2 1 1 R0}
+  1 {1 0 1 MY}
+  2 {0 0 0 R0}
 }
 
 set sram_y  [expr {$core_uy - $sram_height}]
@@ -129,13 +129,15 @@ foreach inst $srams {
     error "cannot read slot and lane pair from $name"
   }
   if {$pair % 2} {
-    lassign [dict get $mirrored_slots $slot] widths channels orient
+    lassign [dict get $mirrored_slots $slot] widths channels backs orient
   } else {
-    lassign [dict get $cluster_slots $slot] widths channels orient
+    lassign [dict get $cluster_slots $slot] widths channels backs orient
   }
-  # Offsets round up to the site grid, so SRAMs that stand back to back never overlap
+  # Offsets round up to the site grid. SRAMs that stand back to back keep a
+  # gap, because the 20 nm that rounding alone leaves breaks M4 spacing
+  # between their edge shapes.
   set cluster_x [expr {$end_gap + $pair * ($cluster_width + $inner_gap)}]
-  set offset    [expr {$widths * $sram_width + $channels * $sram_channel}]
+  set offset    [expr {$widths * $sram_width + $channels * $sram_channel + $backs * $sram_back_gap}]
   set x [expr {$core_lx + $cluster_x + [up_to_grid $offset $site_width]}]
   place_macro -macro_name $name -location [list $x $sram_y] -orientation $orient -exact
   $inst setPlacementStatus FIRM

@@ -66,6 +66,9 @@ set sram_pin_strip     2.16
 
 # Channel between facing pin edges, wide enough that its rows keep taps
 set sram_channel       17.28
+
+# Gap between SRAMs that stand back to back
+set sram_back_gap      0.216
 set row_min_width      14.0
 
 set tap_distance       25
@@ -119,3 +122,61 @@ set slvt_share_max     0.32
 set scan_chains        16
 set scan_clocks        {core_clk cfg_clk}
 set scan_enable_port   scan_en
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set timing_scenes      [dict keys $corners]
+
+# Clock wires are estimated on M5 (19 ohm/um) rather than at the kit's
+# 51 ohm/um, which belongs to no layer the trees are routed on
+set clock_wire_layer   M5
+set clock_buffers {
+  BUFx4_ASAP7_75t_L  BUFx6f_ASAP7_75t_L  BUFx8_ASAP7_75t_L   BUFx10_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+set clock_root_buffer  BUFx24_ASAP7_75t_L
+
+# Slew at register clock pins, aimed at the slow corner so that the typical
+# one stays under 60 ps
+set clock_max_slew     60
+set clock_max_skew     40
+
+# cfg_clk is delayed at its root until its mean arrival meets core_clk's
+set balance_buffer     BUFx4_ASAP7_75t_R
+set balance_tolerance  6
+set balance_limit      24
+
+set cts_setup_margin   0.0
+set cts_hold_margin    8.0
+set scan_hold_margin   3.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set rcx_rules          $platform_dir/rcx_patterns.rules
+
+# Share of each layer's tracks that global routing leaves to detailed
+# routing, less on the wide upper layers, whose tracks detailed routing fills
+# more easily than those of M2 to M5
+set route_adjustments {
+  M2 0.25  M3 0.25  M4 0.20  M5 0.20  M6 0.10  M7 0.10
+}
+set route_iterations   50
+
+set route_setup_margin 0.0
+set route_hold_margin  5.0
+set route_scan_margin  2.0
+
+# Detailed routing starts only from a global route that meets setup within this
+set route_setup_gate   -15.0
+
+# Fill of every Vt, since a gap takes the implant of the cells beside it
+set filler_masters {}
+foreach tag $vt_tags {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${cell}_ASAP7_75t_$tag
+  }
+}

@@ -6,6 +6,9 @@ include = "signoff/fayette_lin.limits.toml"
 design  = "design.json"
 patience = 3
 
+# cfg_clk is core_clk divided by two outside the block, in phase
+related_clocks = [["core_clk", "cfg_clk"]]
+
 [files]
 synth = "build/fayette_lin/synth/fayette_lin.v"
 def   = "build/fayette_lin/final/fayette_lin.def"
@@ -41,3 +44,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Full load: the workload run's steady window of back-to-back rows
+[power]
+workload = "test=workload"
+from_ns  = "steady_from_ns"
+to_ns    = "steady_to_ns"
