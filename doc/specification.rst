@@ -357,10 +357,11 @@ again, and the next row waits until it is armed.
 ----------
 
 The register file is on cfg_clk. Registers are 32 bits wide at 4-byte aligned
-addresses. Write strobes are honoured per byte. Reads of unmapped addresses
-return zero and writes to them and to read-only registers are ignored, all
-with an OKAY response. Reset values apply after cfg_rst_n. Status bits and
-counters are held on core_clk and read over the synchronous core-to-cfg path.
+addresses, and address bits 1:0 are ignored. Write strobes are honoured per
+byte. Reads of unmapped addresses return zero and writes to them and to
+read-only registers are ignored, all with an OKAY response. Reset values apply
+after cfg_rst_n. Status bits and counters are held on core_clk and read over
+the synchronous core-to-cfg path.
 
 8.2 Global registers
 --------------------

@@ -69,7 +69,8 @@ add_pdn_connect -grid core_grid -layers {M5 M6}
 # M5 joins M8 only where they cross, since arrays along M8 would lay M7 bars
 # across every vertical M7 track. Default cut pitches break the V6 spacing
 # rule, and default M8 to M9 arrays fail the wire checks.
-add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch $stack_cut_pitch \
+  -max_rows $stack_max_rows
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # ----------------------------------------------------------------------------
@@ -83,7 +84,8 @@ add_pdn_stripe -grid sram_grid -layer M5 -width $m5_strap_width -spacing $m5_str
   -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2}]
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M6}
-add_pdn_connect -grid sram_grid -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid sram_grid -layers {M5 M8} -cut_pitch $stack_cut_pitch \
+  -max_rows $stack_max_rows
 
 pdngen
 

@@ -104,6 +104,10 @@ set mesh_spacing       1.0
 set mesh_pitch         10.8
 
 set stack_cut_pitch    0.078
+
+# A stack from M5 to M8 as tall as the 1.6 um M8 strap leaves M6 and M7 pads
+# over the deck's 640 nm width limit, so the stack keeps a few rows of cuts
+set stack_max_rows     4
 set m8_m9_cut_pitch    0.114
 
 # The kit gives M8 and M9 no resistance, so these come from its extraction rules

@@ -54,3 +54,17 @@ reason = "scan flops are swapped in and the 16 chains stitched after the floorpl
 workload = "test=workload"
 from_ns  = "steady_from_ns"
 to_ns    = "steady_to_ns"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["csr_bresp", "csr_rresp"]
+reason = "every register bus response is OKAY, as the interface specification states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]"]
+reason = "registers are 32-bit words at aligned addresses, so the byte offset is not decoded"
