@@ -58,9 +58,14 @@ if {[llength $srams] != $sram_slots * $sram_pairs} {
   error "found [llength $srams] $sram_master instances, expected [expr {$sram_slots * $sram_pairs}]"
 }
 
-set core_needed [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [to_grid [expr {sqrt($core_needed / $core_aspect)}] $floorplan_step]
-set core_width  [to_grid [expr {$core_needed / $core_height}] $site_width]
+# The outline is frozen with the RTL, so it no longer follows the netlist
+if {[llength $frozen_core] == 2} {
+  lassign $frozen_core core_width core_height
+} else {
+  set core_needed [expr {($cell_area + $macro_area) / $core_utilization}]
+  set core_height [to_grid [expr {sqrt($core_needed / $core_aspect)}] $floorplan_step]
+  set core_width  [to_grid [expr {$core_needed / $core_height}] $site_width]
+}
 
 if {$core_height < $sram_height + $row_min_width} {
   error "core height $core_height um leaves too little below the SRAM row"

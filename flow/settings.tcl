@@ -49,6 +49,10 @@ set core_utilization   0.62
 set core_aspect        6.0
 set core_margin        2.16
 
+# Core width and height frozen with the RTL at commit 7024af4, as the first
+# sizing from its netlist at 62% gave them
+set frozen_core        {409.806 66.960}
+
 # The core's edges keep a step of 8 rows and 45 M4 tracks, so the pins of an
 # SRAM flush with the north edge sit on M4 tracks
 set floorplan_step     2.16
@@ -153,6 +157,9 @@ set balance_tolerance  6
 set balance_limit      24
 
 set cts_setup_margin   0.0
+
+# Delay cells that hold repair alone may use
+set hold_delay_cells   {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set cts_hold_margin    8.0
 set scan_hold_margin   3.0
 

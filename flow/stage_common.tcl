@@ -9,8 +9,12 @@
 # Functional paths get the full margin and shift paths from QN to SI a
 # smaller one. The SE pins and the buffer tree of scan_en are timed only
 # while scan_en is freed from its case analysis.
+# The kit's delay cells are barred with the other fractional drives, but hold
+# repair may use them: one delay cell replaces a chain of buffers, and the
+# chains on the input buses switch with every data change, even at idle.
 proc repair_hold {margin scan_margin} {
-  global scan_enable_port
+  global scan_enable_port hold_delay_cells
+  unset_dont_use $hold_delay_cells
   set scan_inputs [get_pins -hierarchical */SI]
   set_false_path -hold -to $scan_inputs
   repair_timing -hold -hold_margin $margin
@@ -19,6 +23,7 @@ proc repair_hold {margin scan_margin} {
   unset_case_analysis [get_ports $scan_enable_port]
   repair_timing -hold -hold_margin $scan_margin
   set_case_analysis 0 [get_ports $scan_enable_port]
+  set_dont_use $hold_delay_cells
 }
 
 # ----------------------------------------------------------------------------
