@@ -260,9 +260,9 @@ SIGNOFF_JOBS  ?= 8
 CI_OUT        := build/ci
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-slack check-slack-bad
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-layout ci-slack check-slack-bad
 
-ci: ci-model ci-function ci-flow ci-early check-floorplan check-floorplan-bad ci-slack check-slack-bad
+ci: ci-model ci-function ci-flow ci-early ci-layout check-floorplan check-floorplan-bad ci-slack check-slack-bad
 	@echo "ci: passed"
 
 # The committed cases must be exactly what the generator writes
@@ -279,14 +279,29 @@ ci-model:
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 
-ci-flow: place
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/placed.v
+# The whole sign-off: the command's every check, then the project's own
+# target scripts on the same layout
+.PHONY: signoff
+signoff: final views
+	@$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff/fayette_lin; \
+	  status=$$?; $(MAKE) check-targets || exit 1; exit $$status
+
+# The flow runs to the routed, filled layout, whose netlist is proved equal
+# to the RTL
+ci-flow: final
+	$(MAKE) equiv EQUIV_NETLIST=$(FINAL).v
+
+# Placement, macros, supplies and routing of the final layout, router
+# markers included
+ci-layout: final
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only placement,macros,grid,routing -j $(SIGNOFF_JOBS) --out $(CI_OUT)/layout
 
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(BUILD)/placed.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early
 
-ci-slack: place
+ci-slack: final
 	@python3 scripts/check_slack.py place $(BUILD)/reports/place_timing.rpt signoff/pending
+	@python3 scripts/check_slack.py route $(BUILD)/reports/route_timing.rpt signoff/pending
 
 # The slack check must fail on a report with a negative setup slack
 check-slack-bad:
