@@ -77,35 +77,35 @@ covers it.
      - high
      - `scan_en` is held at 0 only in func and timed as an input in shift
        (section 11).
-     - sign-off timing in shift mode (not yet run)
+     - sign-off run full-03, slack and constrained in shift mode
    * - 7
      - Two restoring root iterations a stage take about 727 ps with
        overhead against 678 ps.
      - medium
      - Radix-4 digit selection from three trial subtractions side by side
        (section 4).
-     - placed timing at the slow corner
+     - runs place-02 and full-03, slack at the slow corner
    * - 8
      - The SRAM model charges 1.345 pJ on every clock edge, about 4 mW per
        SRAM, against the 1.5 mW assumed.
      - medium
      - SRAM clocks are gated per slot, the grid is sized for the Liberty
        power, and no macro power is added on top (section 5.1, 12).
-     - sign-off power and drop (not yet run)
+     - sign-off run full-03, power and ir
    * - 9
      - A rule that picks the lane count nearest 80,000 cells could choose 4
        lanes and miss the throughput goal.
      - medium
      - `LANES` stays at 8 unless 8 lanes cannot be signed off on this
        machine, and an off count corrects the planned size (section 15).
-     - first synthesis
+     - first synthesis, run syn-01
    * - 10
      - About 180 gated branches over 430 um against a 60 ps skew target, and
        every port register within 34 ps of the mean arrival.
      - medium
      - Gated branches are balanced through the gates, and the port-register
        window is a clock-tree target (section 12).
-     - clock tree run (not yet run)
+     - own clock report tg-03 and sign-off run full-03, clocks
    * - 11
      - The loop adds its correction to the nominal period. A camera behind
        the sheet (positive error) then gets longer lines and falls further
@@ -133,7 +133,7 @@ covers it.
      - A slot's SRAMs are clocked only for a write and for the first edge
        after the read slot or address changes, and their outputs hold
        (section 5.1).
-     - quarter_load, sign-off power (not yet run)
+     - quarter_load, own power check tg-03 (36.7% of full load)
 
 2. Checked and held
 ===================

@@ -38,7 +38,7 @@ in this folder, named after the run.
      - 15,827
      - syn-01.rst
    * - place-01
-     - 27ba4ec + draft row controller
+     - 27ba4ec + draft
      - placement
      - +14.04
      - 0
@@ -68,7 +68,7 @@ in this folder, named after the run.
      - -
      - fn-01.rst
    * - fn-02
-     - 8827bf2
+     - 7024af4
      - bench, coverage, mutants
      - -
      - -
@@ -77,7 +77,72 @@ in this folder, named after the run.
      - -
      - -
      - fn-02.rst
+   * - route-01
+     - 7024af4
+     - detailed route
+     - +7.85
+     - 0
+     - +5.61
+     - 1
+     - 4
+     - -
+     - route-02.rst
+   * - route-02
+     - 7024af4
+     - detailed route
+     - +4.41
+     - 0
+     - +4.95
+     - 4
+     - 0
+     - -
+     - route-02.rst
+   * - full-01
+     - 7024af4
+     - sign-off of route-02
+     - +11.26
+     - 0
+     - +4.79
+     - -
+     - 302 markers
+     - 18,097
+     - full-01.rst
+   * - route-03
+     - 7024af4
+     - detailed route
+     - +8.11
+     - 0
+     - +3.95
+     - -
+     - 0
+     - -
+     - route-04.rst
+   * - route-04
+     - 7024af4
+     - detailed route
+     - +5.83
+     - 0
+     - +5.49
+     - -
+     - 0
+     - -
+     - route-04.rst
+   * - full-03
+     - 7024af4
+     - sign-off of route-04
+     - @S@
+     - 0
+     - @H@
+     - -
+     - @D@
+     - -
+     - full-03.rst
 
-Area is the standard-cell and macro area that the tool reports (the SRAMs
-are 8,256 um2 of it). Overflow is that of the global route estimate at the
-end of placement, after the router's extra iterations.
+WNS and hold are the flow's own reports for layout runs and sign-off's
+figures (worst over both modes and corners) for sign-off runs. Area is the
+standard-cell and macro area that the tool reports (the SRAMs are 8,256 um2
+of it). Overflow is that of global routing after its extra iterations, in
+gcell edges over the adjusted capacity (all with free physical tracks), and
+DRC the router's markers or sign-off's deck. The project's own target
+scripts ran as tg-01 on route-02, tg-02 on route-03 (idle power failed) and
+tg-03 on route-04; their figures are in the records of those layouts.
