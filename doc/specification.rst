@@ -624,3 +624,19 @@ are expected to bring this to 75,000 to 85,000 placed cells.
 `LANES` stays at 8. With 4 lanes the block would take two cycles a beat and
 deliver 4 pixels a cycle against the goal of 8, and 8 lanes fits the machine
 that signs the block off, so the 4-lane build is not made.
+
+16. Freeze
+==========
+
+The RTL is frozen at commit 7024af4, after the first full sign-off runs on
+the routed layout called for no RTL change. The outline is frozen with it.
+The table below gives it.
+
+=========  ===================  ==================  ===========
+Outline    Width (um)           Height (um)         Area (um2)
+=========  ===================  ==================  ===========
+die        414.126              71.280              29,519
+core       409.806 at 2.160     66.960 at 2.160     27,441
+=========  ===================  ==================  ===========
+
+A later RTL change needs a reason from a report, a review or a failing test.

@@ -130,11 +130,11 @@ in this folder, named after the run.
    * - full-03
      - 7024af4
      - sign-off of route-04
-     - @S@
+     - +1.11
      - 0
-     - @H@
+     - +4.98
      - -
-     - @D@
+     - 0 (deck)
      - -
      - full-03.rst
 
