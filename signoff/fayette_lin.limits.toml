@@ -117,3 +117,9 @@ min    = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 20
+
+# Outline frozen with the RTL: die 414.126 x 71.280 um, core 409.806 x 66.960 um
+# at 62% starting utilization, 6:1 strip
+[[goal]]
+figure = "die_area_um2"
+max    = 29519.0
