@@ -98,7 +98,6 @@ foreach scene $timing_scenes {
     [llength $chain] [clock_gap $scene] $scene]
 }
 
-source $flow_dir/port_clocks.tcl
 detailed_placement
 
 # ----------------------------------------------------------------------------

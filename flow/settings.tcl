@@ -158,13 +158,6 @@ set balance_limit      24
 
 set cts_setup_margin   0.0
 
-# Input buses whose capture registers are clocked ahead of the mean arrival,
-# the lead aimed at and the window kept at every scene (sign-off allows 5%
-# of the period, 33.9 ps)
-set early_capture_ports  {pix_tdata* cal_tdata*}
-set early_capture_lead   20.0
-set early_capture_window 30.0
-
 # Delay cells that hold repair alone may use
 set hold_delay_cells   {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set cts_hold_margin    8.0
