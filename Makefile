@@ -17,7 +17,7 @@ STAMPS := $(BUILD)/stamps
 LOGS   := $(BUILD)/logs
 TESTS  := $(BUILD)/tests
 
-.PHONY: all floorplan pdn place cts grt route final gds views lef lib_ss lib_ff netlist spef sdc
+.PHONY: all floorplan pdn place cts grt route eco final gds views lef lib_ss lib_ff netlist spef sdc
 .PHONY: picture check-floorplan check-floorplan-bad FORCE
 .DELETE_ON_ERROR:
 
@@ -90,7 +90,8 @@ export PNR_HOOKS
 LATE_COMMON  := $(FLOW_COMMON) flow/stage_common.tcl $(PNR_HOOKS)
 CTS_INPUTS   := $(BUILD)/placed.odb $(SDC_FILES) $(LATE_COMMON) flow/cts.tcl
 ROUTE_INPUTS := $(BUILD)/cts.odb $(SDC_FILES) $(LATE_COMMON) flow/route.tcl
-FINAL_INPUTS := $(BUILD)/routed.odb $(SDC_FILES) $(LATE_COMMON) flow/final.tcl
+ECO_INPUTS   := $(BUILD)/routed.odb $(SDC_FILES) $(LATE_COMMON) flow/eco.tcl
+FINAL_INPUTS := $(BUILD)/eco.odb $(SDC_FILES) $(LATE_COMMON) flow/final.tcl
 
 FINAL := $(BUILD)/final/$(TOP)
 
@@ -99,6 +100,9 @@ $(STAMPS)/cts.md5: $(CTS_INPUTS) FORCE
 
 $(STAMPS)/route.md5: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(SDC) $(PNR))
+
+$(STAMPS)/eco.md5: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS),$(SDC) $(PNR))
 
 $(STAMPS)/final.md5: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS),$(SDC) $(PNR))
@@ -114,12 +118,16 @@ $(BUILD)/grt.odb: $(STAMPS)/route.md5
 $(BUILD)/routed.odb $(BUILD)/routed.def &: $(STAMPS)/route.md5
 	$(call run_stage,flow/route.tcl,route)
 
+$(BUILD)/eco.odb $(BUILD)/eco.def &: $(STAMPS)/eco.md5
+	$(call run_stage,flow/eco.tcl,eco)
+
 $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef &: $(STAMPS)/final.md5
 	$(call run_stage,flow/final.tcl,final)
 
 cts:   $(BUILD)/cts.odb
 grt:   $(BUILD)/grt.odb
 route: $(BUILD)/routed.odb
+eco:   $(BUILD)/eco.odb
 final: $(FINAL).odb gds
 
 # ----------------------------------------------------------------------------
@@ -207,7 +215,7 @@ views:   lef lib_ss lib_ff netlist spef sdc
 # Picture of the latest stage
 # ----------------------------------------------------------------------------
 
-STAGE_DEFS  := floorplan.def pdn.def placed.def cts.def routed.def final/$(TOP).def
+STAGE_DEFS  := floorplan.def pdn.def placed.def cts.def routed.def eco.def final/$(TOP).def
 PICTURE_DEF  = $(lastword $(wildcard $(addprefix $(BUILD)/,$(STAGE_DEFS))))
 
 picture:
@@ -279,6 +287,23 @@ ci-model:
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 
+# Every bench run of design.json from random register states, one start for
+# each seed, four runs at a time on one thread each
+BENCH_SEEDS      ?= 1 2
+BENCH_JOBS       ?= 4
+BENCH_RANDOM_OUT ?= $(CI_OUT)/bench_random_init
+
+.PHONY: bench-random-init
+
+# The cell models are made by their rule further down
+bench-random-init: SIM_THREADS := 1
+bench-random-init:
+	@$(MAKE) --no-print-directory $(CELL_MODELS)
+	@SIM="$(SIM)" SIM_RTL_FLAGS="$(SIM_RTL_FLAGS)" SIM_RANDOM_INIT="$(call SIM_RANDOM_INIT,@SEED@,$(TOP))" \
+	  SIM_LIBRARY_FLAG="$(SIM_LIBRARY_FLAG)" SIM_TOP_FLAG="$(SIM_TOP_FLAG)" CELL_MODELS=$(CELL_MODELS) \
+	  BENCH_MODELS=tb/fakeram_256x64.sv BENCH_SEEDS="$(BENCH_SEEDS)" BENCH_JOBS=$(BENCH_JOBS) DESIGN_JSON=$(DESIGN_JSON) \
+	  scripts/bench_random_init.sh $(BENCH_RANDOM_OUT)
+
 # The whole sign-off: the command's every check, then the project's own
 # target scripts on the same layout
 .PHONY: signoff
@@ -323,7 +348,7 @@ KIT_VERILOG       ?= $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS       := $(TARGETS)/cells/asap7_cells.v
 
 # The latest layout, its extracted parasitics if any, and its netlist
-LAYOUT_DBS   := $(BUILD)/placed.odb $(BUILD)/cts.odb $(BUILD)/routed.odb $(BUILD)/final/$(TOP).odb
+LAYOUT_DBS   := $(BUILD)/placed.odb $(BUILD)/cts.odb $(BUILD)/routed.odb $(BUILD)/eco.odb $(BUILD)/final/$(TOP).odb
 LAYOUT_DB    ?= $(lastword $(wildcard $(LAYOUT_DBS)))
 LAYOUT_SPEF  ?= $(wildcard $(basename $(LAYOUT_DB)).spef)
 LAYOUT_V     := $(TARGETS)/netlists/layout.v
@@ -468,7 +493,7 @@ gated-flops-bad:
 # ----------------------------------------------------------------------------
 
 STAGE_DBS := floorplan:$(BUILD)/floorplan.odb pdn:$(BUILD)/pdn.odb placed:$(BUILD)/placed.odb \
-             cts:$(BUILD)/cts.odb routed:$(BUILD)/routed.odb final:$(BUILD)/final/$(TOP).odb
+             cts:$(BUILD)/cts.odb routed:$(BUILD)/routed.odb eco:$(BUILD)/eco.odb final:$(BUILD)/final/$(TOP).odb
 
 utilization:
 	@mkdir -p $(TARGET_LOGS)

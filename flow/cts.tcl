@@ -7,11 +7,6 @@ source $flow_dir/settings.tcl
 source $flow_dir/libraries.tcl
 source $flow_dir/stage_common.tcl
 
-set tool_cts_options {}
-if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
-  source $::env(PNR_HOOKS)
-}
-
 read_db $results_dir/placed.odb
 read_sdc $::env(SDC)
 load_parasitics_model
@@ -49,10 +44,11 @@ clock_tree_synthesis \
 # Constraints after the tree
 # ----------------------------------------------------------------------------
 
-# Port delays now count from each clock's mean arrival at its registers
+# Port delays now count from each clock's mean arrival at its registers,
+# which is taken on the tree's estimated wires
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 estimate_parasitics -placement
+read_sdc $::env(SDC)
 
 # ----------------------------------------------------------------------------
 # cfg_clk against core_clk

@@ -7,7 +7,7 @@ source $flow_dir/settings.tcl
 source $flow_dir/libraries.tcl
 source $flow_dir/stage_common.tcl
 
-read_db $results_dir/routed.odb
+read_db $results_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 load_parasitics_model
@@ -40,6 +40,7 @@ write_spef $final_dir/$top_module.spef
 foreach scene $timing_scenes {
   read_spef -corner $scene $final_dir/$top_module.spef
 }
+read_sdc $::env(SDC)
 report_stage final "extracted parasitics"
 
 set out [open $reports_dir/final_timing.rpt a]

@@ -32,7 +32,9 @@ tee -file $reports_dir/grt_congestion.rpt \
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
+# Port delays count from the mean arrival on the routed clock wires
 estimate_parasitics -global_routing
+read_sdc $::env(SDC)
 global_route -start_incremental
 
 unset_case_analysis [get_ports $scan_enable_port]
@@ -96,6 +98,7 @@ write_spef $results_dir/routed.spef
 foreach scene $timing_scenes {
   read_spef -corner $scene $results_dir/routed.spef
 }
+read_sdc $::env(SDC)
 report_stage route "extracted parasitics"
 
 set out [open $reports_dir/route_timing.rpt a]

@@ -156,11 +156,11 @@ set balance_buffer     BUFx4_ASAP7_75t_R
 set balance_tolerance  6
 set balance_limit      24
 
-set cts_setup_margin   0.0
+set cts_setup_margin   10.0
 
 # Delay cells that hold repair alone may use
 set hold_delay_cells   {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set cts_hold_margin    8.0
+set cts_hold_margin    10.0
 set scan_hold_margin   3.0
 
 # ----------------------------------------------------------------------------
@@ -177,9 +177,13 @@ set route_adjustments {
 }
 set route_iterations   50
 
-set route_setup_margin 0.0
-set route_hold_margin  5.0
+set route_setup_margin 10.0
+set route_hold_margin  10.0
 set route_scan_margin  2.0
+
+# Margins that the repair of the routed layout aims for on extracted wires
+set eco_setup_margin   10.0
+set eco_hold_margin    8.0
 
 # Detailed routing starts only from a global route that meets setup within this
 set route_setup_gate   -15.0

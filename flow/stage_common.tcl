@@ -3,6 +3,16 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Options of the place-and-route tool alone
+# ----------------------------------------------------------------------------
+
+set tool_cts_options  {}
+set tool_hold_options {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+# ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
 
@@ -13,15 +23,15 @@
 # repair may use them: one delay cell replaces a chain of buffers, and the
 # chains on the input buses switch with every data change, even at idle.
 proc repair_hold {margin scan_margin} {
-  global scan_enable_port hold_delay_cells
+  global scan_enable_port hold_delay_cells tool_hold_options
   unset_dont_use $hold_delay_cells
   set scan_inputs [get_pins -hierarchical */SI]
   set_false_path -hold -to $scan_inputs
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$tool_hold_options
   unset_path_exceptions -hold -to $scan_inputs
 
   unset_case_analysis [get_ports $scan_enable_port]
-  repair_timing -hold -hold_margin $scan_margin
+  repair_timing -hold -hold_margin $scan_margin {*}$tool_hold_options
   set_case_analysis 0 [get_ports $scan_enable_port]
   set_dont_use $hold_delay_cells
 }
