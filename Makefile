@@ -170,7 +170,7 @@ $(VIEW_SDC): $(SDC_FILES)
 	@mkdir -p $(@D)
 	@for file in $(SDC_FILES); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 
-VIEW_INPUTS := $(FINAL).odb $(FINAL).spef $(SDC_FILES) $(FLOW_COMMON) flow/views.tcl
+VIEW_INPUTS := $(FINAL).odb $(FINAL).spef $(SDC_FILES) $(SHIFT_SDC) $(FLOW_COMMON) flow/views.tcl
 
 $(STAMPS)/views.md5: $(VIEW_INPUTS) FORCE
 	$(call stamp,$(VIEW_INPUTS),$(SDC) $(PNR))
@@ -192,8 +192,12 @@ $(VIEWS)/$(TOP)_ss.lib: $(STAMPS)/views.md5 $(VIEW_SDC)
 $(VIEWS)/$(TOP)_ff.lib: $(STAMPS)/views.md5 $(VIEW_SDC)
 	$(call run_view,VIEW=lib VIEW_SCENE=ff VIEW_SDC=$(VIEW_SDC),view_lib_ff)
 
+# Constraints of each mode as the timer holds them: numbers, no procedures
 $(VIEWS)/$(TOP)_func.sdc: $(STAMPS)/views.md5
-	$(call run_view,VIEW=sdc,view_sdc)
+	$(call run_view,VIEW=sdc VIEW_MODE=func SDC=$(FUNC_SDC),view_sdc_func)
+
+$(VIEWS)/$(TOP)_shift.sdc: $(STAMPS)/views.md5
+	$(call run_view,VIEW=sdc VIEW_MODE=shift SDC=$(SHIFT_SDC),view_sdc_shift)
 
 $(VIEWS)/$(TOP).v: $(FINAL).v
 	@mkdir -p $(@D)
@@ -208,8 +212,8 @@ lib_ss:  $(VIEWS)/$(TOP)_ss.lib
 lib_ff:  $(VIEWS)/$(TOP)_ff.lib
 netlist: $(VIEWS)/$(TOP).v
 spef:    $(VIEWS)/$(TOP).spef
-sdc:     $(VIEWS)/$(TOP)_func.sdc
-views:   lef lib_ss lib_ff netlist spef sdc
+sdc:     $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+views:   gds lef lib_ss lib_ff netlist spef sdc
 
 # ----------------------------------------------------------------------------
 # Picture of the latest stage

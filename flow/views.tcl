@@ -30,7 +30,7 @@ switch $view {
     read_sdc $::env(SDC)
     load_parasitics_model
     read_spef $final_dir/$top_module.spef
-    write_sdc -map_hpins $views_dir/${top_module}_func.sdc
+    write_sdc -map_hpins $views_dir/${top_module}_$::env(VIEW_MODE).sdc
   }
   lib {
     # The constraints come without set_driving_cell, which would otherwise
