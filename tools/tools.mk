@@ -31,6 +31,13 @@ SIM_NETLIST_FLAGS ?= -nospecify --timescale 1ns/1ps
 SIM_LIBRARY_FLAG  ?= -v
 SIM_TOP_FLAG      ?= --top
 
+# RTL modules without a time unit take the bench's
+SIM_RTL_FLAGS ?= --timescale 1ns/1ps
+
+# Every register of a module and its instances starts at a value drawn from
+# the seed: $(call SIM_RANDOM_INIT,SEED,MODULE)
+SIM_RANDOM_INIT ?= --two-state=random:$(1) --two-state-module $(2)
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
