@@ -362,10 +362,36 @@ module fayette_lin
   );
 
   // ---------------------------------------------------------------- checks
+  // The reset copies can start at any value, so the checks wait until a low
+  // core_rst_n has passed the three registers of the core reset tree. The
+  // start values below hold in a simulation from a random state. Only the
+  // checks read these registers, and synthesis drops them with the checks.
+  localparam int CHECK_RESET_DEPTH = 3;
+
+  logic [CHECK_RESET_DEPTH-1:0] check_pin_history = '1;
+  logic                         check_reset_done  = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (core_reset[RESET_SIDE]) begin
+    check_pin_history <= {check_pin_history[CHECK_RESET_DEPTH-2:0], core_rst_n};
+    if (!check_pin_history[CHECK_RESET_DEPTH-1]) begin
+      check_reset_done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (check_reset_done && core_reset[RESET_SIDE]) begin
       assert (result_valid == {LANES{side_valid}})
         else $error("fayette_lin: lane results out of step with the sideband");
+    end
+  end
+
+  // Calibration ready copies of the map buffer
+  for (genvar j = 0; j < SRAMS; j++) begin : g_ready_check
+    always_ff @(posedge core_clk) begin
+      if (check_reset_done) begin
+        assert (u_map_buffer.g_pair[j].ready_copy == cal_tready)
+          else $error("fayette_lin: calibration ready copy of lane pair %0d differs from cal_tready", j);
+      end
     end
   end
 

@@ -126,8 +126,16 @@ module output_fifo
   assign out_tdata = out_word[OUT_W-1:0];
 
   // ---------------------------------------------------------------- checks
+  logic check_reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      check_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n && check_reset_seen) begin
       assert (!(push && count == COUNT_W'(FIFO_DEPTH)))
         else $error("output_fifo: beat pushed into a full FIFO");
     end

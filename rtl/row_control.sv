@@ -568,8 +568,16 @@ module row_control
   end
 
   // ---------------------------------------------------------------- checks
+  logic check_reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      check_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n && check_reset_seen) begin
       assert (!(pix_start && !next_ready_idle))
         else $error("row_control: pixel row started on a slot that is not full and armed");
       assert (!(cal_accept && !cal_in_row && !(|(write_slot & slot_empty))))
