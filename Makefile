@@ -203,7 +203,8 @@ $(VIEWS)/$(TOP).v: $(FINAL).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(TOP).spef: $(FINAL).spef
+# The kit has one set of extraction rules, so the corners share one extraction
+$(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP)_ff.spef: $(FINAL).spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -211,7 +212,7 @@ lef:     $(VIEWS)/$(TOP).lef
 lib_ss:  $(VIEWS)/$(TOP)_ss.lib
 lib_ff:  $(VIEWS)/$(TOP)_ff.lib
 netlist: $(VIEWS)/$(TOP).v
-spef:    $(VIEWS)/$(TOP).spef
+spef:    $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP)_ff.spef
 sdc:     $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 views:   gds lef lib_ss lib_ff netlist spef sdc
 
@@ -311,8 +312,10 @@ bench-random-init:
 # The whole sign-off: the command's every check, then the project's own
 # target scripts on the same layout
 .PHONY: signoff
+SIGNOFF_FLAGS ?=
+
 signoff: final views
-	@$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff/fayette_lin; \
+	@$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin; \
 	  status=$$?; $(MAKE) check-targets || exit 1; exit $$status
 
 # The flow runs to the routed, filled layout, whose netlist is proved equal
@@ -571,5 +574,39 @@ power-ratios-bad: $(LAYOUT_V) $(CELL_MODELS)
 	@$(power_vars) scripts/power_ratios.sh $(LAYOUT_DB) $(TARGET_CASES)/lane_gates_open.v $(TARGET_CASES)/lane_gates_open; \
 	  echo $$? > $(TARGET_CASES)/lane_gates_open.status
 	$(call expect_failure,power-ratios-bad,$$(cat $(TARGET_CASES)/lane_gates_open.status),"^FAIL  idle standard-cell power",$(TARGET_CASES)/lane_gates_open/power_ratios.log)
+
+# ----------------------------------------------------------------------------
+# Integration datasheet
+# ----------------------------------------------------------------------------
+
+SIGNOFF_RESULTS ?= build/signoff/fayette_lin
+COMPARE_TABLE   := $(TARGETS)/model_vs_flat_ss.txt
+
+.PHONY: model-vs-flat integration-tables
+
+# Flat port timing of the final layout at SS, beside which the datasheet
+# sets the SS model's arcs
+model-vs-flat: PNR_THREADS := $(TARGET_THREADS)
+model-vs-flat: $(VIEW_SDC)
+	$(call need,$(FINAL).odb $(FINAL).spef)
+	$(call run_target,scripts/model_vs_flat.tcl,COMPARE_DB=$(FINAL).odb COMPARE_SPEF=$(FINAL).spef \
+	  COMPARE_SDC=$(VIEW_SDC) COMPARE_OUT=$(COMPARE_TABLE),$(TARGET_LOGS)/model_vs_flat.log)
+
+# The runs are named by whoever records them: LAYOUT_RUN, SIGNOFF_RUN, TARGETS_RUN
+INTEGRATION_INPUTS := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(FUNC_SDC) \
+                      $(TARGET_LOGS)/clock_report_ss.log $(TARGET_LOGS)/clock_report_ff.log \
+                      $(TARGETS)/power/power_ratios.log $(SIGNOFF_RESULTS)/ir/VDD.log \
+                      $(SIGNOFF_RESULTS)/ir/VSS.log $(CHAINS) $(COMPARE_TABLE)
+
+integration-tables:
+	$(call need,$(INTEGRATION_INPUTS))
+	@python3 scripts/integration_tables.py --lef $(VIEWS)/$(TOP).lef \
+	  --lib-ss $(VIEWS)/$(TOP)_ss.lib --lib-ff $(VIEWS)/$(TOP)_ff.lib --sdc $(FUNC_SDC) \
+	  --clock-ss $(TARGET_LOGS)/clock_report_ss.log --clock-ff $(TARGET_LOGS)/clock_report_ff.log \
+	  --power $(TARGETS)/power/power_ratios.log \
+	  --drop $(SIGNOFF_RESULTS)/ir/VDD.log $(SIGNOFF_RESULTS)/ir/VSS.log \
+	  --chains $(CHAINS) --compare $(COMPARE_TABLE) \
+	  --layout-run "$(LAYOUT_RUN)" --signoff-run "$(SIGNOFF_RUN)" --targets-run "$(TARGETS_RUN)" \
+	  --out doc/integration_tables.rst
 
 FORCE:

@@ -1,0 +1,399 @@
+.. ============================================================================
+.. integration.rst    fayette_lin datasheet for the top level
+.. ============================================================================
+
+.. include:: integration_tables.rst
+   :start-after: .. begin runs
+   :end-before: .. end runs
+
+====================================
+fayette_lin integration datasheet
+====================================
+
+1. Block and outline
+====================
+
+fayette_lin is the dual-gain sCMOS pixel linearizer of the camera ingest
+processor. Eight lanes correct one beat of eight pixels per cycle, a map
+buffer of twelve `fakeram_256x64` SRAMs holds three calibration rows, and an
+AXI4-Lite register file on cfg_clk holds the row parameters and the sheet
+alignment settings. The block is one flat ASAP7 level, closed at 1.475 GHz
+(678 ps) at the slow corner, and it is placed as a 6:1 strip between the
+sensor-link partition to the north and the frame packer to the south.
+
+The top level receives the GDS, the abstract LEF, the routed netlist, its
+SPEF, Liberty models at the SS and FF corners, and constraints for the
+functional and scan shift modes (section 9). The figures in this datasheet
+come from layout run |RUN|, its sign-off run |SIGNOFF| and the project's own
+target run |TARGETS|, and every table that holds them is written by the
+`integration-tables` make target, so a release run replaces them as a whole.
+
+The outline and the layers that the LEF of |RUN| blocks are listed below.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+Every routing layer is blocked over the whole outline, so no top-level wire
+crosses the block and every connection ends at a pin on the edge or, for the
+supplies, on the M9 pin shapes. The outline is frozen with the RTL (fayette_lin
+block specification, section 16).
+
+2. Pins
+=======
+
+Data enters from the north and leaves to the south, and only control runs
+along the strip. The pins of |RUN| are listed below by edge and layer. Wide
+buses have a row of their own, and positions are measured along the edge
+from the west end (north and south edges) or from the south end (west and
+east edges).
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+Pixel i (`pix_tdata[24i+23:24i]`) sits over lane i, and calibration records
+2j and 2j+1 over lane pair j, so the sensor-link partition must present each
+lane's data over that lane. The stream handshakes, TUSER, TLAST, `core_clk`
+and `core_rst_n` are at the north centre, all result pins at the south
+centre, the register bus, the alignment ports, `cfg_clk` and `cfg_rst_n` at
+the west end, and the scan ports at the east end, chain k in the k-th band
+from the south.
+
+3. Clocks
+=========
+
+`core_clk` (678 ps) enters at the north centre. `cfg_clk` is core_clk divided
+by two outside the block and enters at the west end. Its rising edges must
+coincide with every other rising edge of core_clk (the even core edges of the
+fayette_lin interface specification, section 1). The constraints declare
+cfg_clk as a clock generated from core_clk at its own port with no delay
+between the two ports, and every transfer between the clocks is timed as a
+synchronous path, so any offset between the two clock pins at the top level
+counts directly against those transfers and must be timed there.
+
+Inside the block each clock has its own tree. The core_clk tree runs as a
+balanced trunk from the north centre to the four lane-pair tiles, and the
+cfg_clk tree stays at the west end, delayed at its root until its mean
+arrival meets that of core_clk. The insertion delays at the slow and fast
+corners, measured on |RUN| with its SPEF by `make clock-report` in run
+|TARGETS|, are given below. Arrivals are the midpoint of the early and late
+arrival at each rising-edge register, so they belong to the tree alone. The
+SRAM clock pins are left out of the register figures and shown apart.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+A neighbour's register that exchanges data with the block should see its
+clock at about the block's mean arrival at the same corner, because the port
+budgets of section 4 count from that mean. Every register on a port path lies
+within 34 ps (5% of the period) of the mean, which the column of port
+registers shows.
+
+The Liberty models carry the tree as clock tree paths on the clock pins,
+for balancing by a clock tree builder that reads them. Their figures, and the
+minimum period that each model states, are given below at the slew of
+section 11.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin model clocks
+   :end-before: .. end model clocks
+
+4. Port budgets
+===============
+
+Every port delay in the functional constraints counts from the mean arrival
+of the port's clock at the block's registers, not from the clock pin. Inputs
+are assumed to be driven by a `BUFx4_ASAP7_75t_R` and every output to drive
+4 fF. The budgets are those of the locked limits, and the table below refers
+them to the edge at the clock pin with the mean arrivals of section 3. For an
+input, the latest time is when data may last arrive at the pin and the
+earliest is when it may first change after the capturing edge. For an output,
+the latest time is when the block's output has settled for the next edge and
+the earliest is when it may first change.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin budgets
+   :end-before: .. end budgets
+
+Every minimum delay is zero. The block therefore assumes that a source holds
+its data at least until the clock reaches the block's own registers, and it
+holds its outputs in the same way. The reset pins, and the scan pins while in
+functional mode, have half a period. In shift mode every port has a fifth of
+the 10 ns period both ways, also from the mean arrival.
+
+`out_tready` has 300 ps rather than 270 ps because it stays at the south
+centre beside the output FIFO. The alignment ports have 370 ps because their
+source, the galvo scan controller, lies across the die.
+
+5. Resets
+=========
+
+Both resets are active low and synchronous to their own clock, and the block
+has no asynchronous reset because no ASAP7 scan flop has one. Both clocks must
+therefore run while a reset is low. Each reset is registered at its pin and
+timed as an ordinary input with half a period, so the top level must drive it
+from a register on the same clock. The requirements are listed below.
+
+==============  ========  =====================  ===================================  ================================
+Reset           Clock     Minimum low            Ports held inactive while in reset   Ready again after release at d
+==============  ========  =====================  ===================================  ================================
+``core_rst_n``  core_clk  4 core cycles          ``pix_tready``, ``cal_tready``,      ``pix_tready`` and ``cal_tready``
+                                                 ``out_tvalid``, ``line_trigger``     can rise from core edge d+3
+``cfg_rst_n``   cfg_clk   2 cfg cycles           ``csr_awready``, ``csr_wready``,     requests are accepted from the
+                          (4 core cycles)        ``csr_arready``, ``csr_bvalid``,     third cfg edge after the pin is
+                                                 ``csr_rvalid``                       sampled high
+==============  ========  =====================  ===================================  ================================
+
+The pin register samples a reset at the first edge at which it is low, and
+the units see it two core edges or one cfg edge later. Transfers accepted
+before a reset reaches a port's logic are discarded. A request that is
+offered in the first cycle after the release waits for its ready and is then
+handled normally.
+
+The two resets may be asserted in any order and alone. core_rst_n alone
+clears the streams, slot states, status and loop state and keeps the register
+file and the SRAM contents. cfg_rst_n alone returns the register file to its
+reset values, which the next calibration rows and the alignment loop take at
+once, and leaves the streams running. To start from power-up, both resets are
+held for their minimum lengths with the clocks running, the registers are
+written after cfg_rst_n is released, and the first calibration row of a head
+follows the writes of that head's row parameters. A write is used by a row
+when it commits at or before core edge m+3, where m is the edge of the row's
+first beat (fayette_lin interface specification, section 3.2). The outcomes
+of a reset that meets a transfer between the clocks are given in the same
+specification, section 5.3.
+
+6. Scan
+=======
+
+Every flop is a scan flop, and the block has 16 chains with their ports at
+the east end. In shift mode the tester drives `core_clk` and `cfg_clk` with
+one clock of 10 ns (100 MHz) in phase, and `scan_en` is high. `scan_en`
+drives the scan enable of every scan flop and the test enable of every clock
+gate through a buffer tree, which the shift constraints time with 2 ns (a
+fifth of the period) from the mean clock arrival. In functional mode
+`scan_en` must be held low, which the functional constraints and the Liberty
+models assume.
+
+Each chain runs on one clock, so no lockup latches are needed, and the chains
+of each clock are balanced and stitched by location. The scan flops have a QN
+output only and every flop shifts through it, so each flop inverts the bit. A
+chain of odd length therefore delivers the complement of what was shifted in.
+The chains of |RUN| are listed below.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin chains
+   :end-before: .. end chains
+
+A bit applied to `scan_in[k]` before shift edge j appears on `scan_out[k]`
+after edge j + L - 1, where L is the chain's length. The shift of every chain
+was checked by simulation of the routed netlist of |RUN| in run |TARGETS|.
+No capture mode is constrained (section 12).
+
+7. Power grid
+=============
+
+The grid has rails on M1 and M2, straps on M5 and M6 and a mesh on M8 and M9.
+Its layers are given below.
+
+=====  =========  ==========  ===========  ============================================
+Layer  Direction  Width (um)  Pitch (um)   Use
+=====  =========  ==========  ===========  ============================================
+M1     along x    0.018       row pitch    rails of the standard-cell rows
+M2     along x    0.018       row pitch    rails, joined to M1
+M5     along y    0.120       5.40         straps, every 2.16 um over the SRAMs, which
+                                           reach their M4 supply pins
+M6     along x    0.288       10.80        straps between the M8 straps
+M8     along x    1.600       10.80        mesh, joined to M5 where they cross
+M9     along y    1.600       10.80        mesh and the block's supply pins
+=====  =========  ==========  ===========  ============================================
+
+The supply pins are the M9 straps, which run over the whole height of the
+core. Their shapes in the LEF of |RUN| are given below. The LEF blocks M9
+everywhere else, so the top-level grid must meet every strap on M9 itself or
+from the layer above.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin supply pins
+   :end-before: .. end supply pins
+
+The static drop of sign-off run |SIGNOFF| is given below, with the power
+that sign-off drew from the grid. The limit is 3% of 0.70 V on each rail.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin drop
+   :end-before: .. end drop
+
+No bump map was given, so the drop takes every M9 pin shape as an ideal
+source over its whole length and leaves out the top-level grid. With a bump
+map the sources become the bumps, and the drop adds the path from each bump
+through the top-level grid to the straps and the current that each strap
+gathers along its length. The block's 3% then has to be shared with the drop
+of the top level.
+
+8. SRAM views
+=============
+
+The twelve SRAMs are the platform's `fakeram_256x64`. Its Liberty is typical
+only and serves both corners with a derate of 10% each way, and the kit ships
+no layout for it. The following figures therefore rest on the SRAM view and
+are estimates:
+
+* the SRAM power in section 10, and the SRAMs' share of the drop in section 7,
+* the timing of internal paths that start or end at an SRAM, which sign-off
+  times flat and which the models only hold in their minimum period,
+* the GDS, in which the SRAM cells are empty, and DRC and LVS, in which they
+  are black boxes.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin sram pins
+   :end-before: .. end sram pins
+
+The port arcs of the Liberty models therefore do not rest on the SRAM view.
+Note that the SRAM model charges 1.345 pJ on every clock edge, so a clocked
+SRAM costs about 4 mW at 1.475 GHz whether it works or not (fayette_lin block
+specification, section 5.1).
+
+9. Views
+========
+
+Each view is made by its own make target from the final layout, and `make
+views` makes all of those in the views folder. They are listed below.
+
+=============  ==============================  =============  =======  =====  ====================================
+View           File                            Make target    Corners  Modes  Notes
+=============  ==============================  =============  =======  =====  ====================================
+GDS            ``final/fayette_lin.gds``       ``gds``        -        -      made with ``final``, SRAM cells empty
+LEF            ``views/fayette_lin.lef``       ``lef``        -        -      abstract, every layer blocked
+Netlist        ``views/fayette_lin.v``         ``netlist``    -        both   scan stitched, no fill cells, taps
+                                                                              kept, no supply pins
+SPEF, SS       ``views/fayette_lin_ss.spef``   ``spef``       SS       both   one extraction of the routed layout
+SPEF, FF       ``views/fayette_lin_ff.spef``   ``spef``       FF       both   the same extraction
+Liberty, SS    ``views/fayette_lin_ss.lib``    ``lib_ss``     SS       func   written from the SS corner alone
+Liberty, FF    ``views/fayette_lin_ff.lib``    ``lib_ff``     FF       func   written from the FF corner alone
+SDC, func      ``views/fayette_lin_func.sdc``  ``sdc``        all      func   port delays refer to pins inside the
+                                                                              block
+SDC, shift     ``views/fayette_lin_shift.sdc`` ``sdc``        all      shift  port delays refer to pins inside the
+                                                                              block
+=============  ==============================  =============  =======  =====  ====================================
+
+The views lie in the layout's build folder. The kit has one set of
+extraction rules, so the SS and FF SPEF files hold the same extraction, as
+sign-off's parasitics do at each corner. The Liberty models are written from the
+functional constraints without their `set_driving_cell` line, whose
+slow-corner driver would otherwise be counted into every arc, and each from
+its own corner alone, because with both corners loaded the fast view can take
+the slow delays of the SRAMs. The written
+SDC files hold plain numbers and source nothing. They keep the block's port
+delays against the mean clock arrival by naming a register clock pin inside
+the block as the reference of every port. It serves flat timing of the top level with the netlist and the SPEF,
+and it cannot be used beside the Liberty models, which have no such pins.
+
+10. Power
+=========
+
+The power below was computed by `make power-ratios` in run |TARGETS| on the
+routed netlist of |RUN| with its SPEF, at the typical corner, with the
+activity of a simulation of the same netlist over the window of the bench
+test named in the last column. Standard cells and SRAMs are given apart, and
+the SRAM figures are estimates (section 8).
+
+.. include:: integration_tables.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+The full load is one beat in every cycle, and one beat in four is the
+quarter-load bench test. The limits are 15% of full-load standard-cell power
+at idle and 40% at one beat in four.
+
+11. Timing models
+=================
+
+11.1 Arcs
+---------
+
+The models hold setup and hold checks of every input against its clock and
+clock-to-output delays of every registered output, each as a table over the
+clock slew and the data slew or the load. The worst over the bits of each
+group of ports is given below for the models of |RUN|.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin conditions
+   :end-before: .. end conditions
+
+.. include:: integration_tables.rst
+   :start-after: .. begin model arcs
+   :end-before: .. end model arcs
+
+A setup or hold figure is the time before or after the edge at the clock pin
+for which data must be stable at the input pin, and a clock-to-output figure
+counts from the edge at the clock pin. The address bits 1:0 are ignored by
+the register file and the responses are always OKAY, so those pins have no
+arcs.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin unmodelled
+   :end-before: .. end unmodelled
+
+11.2 Models against flat timing
+-------------------------------
+
+A few ports of each edge were timed flat on the final layout of |RUN| at SS
+with its own SPEF by `make model-vs-flat`, with the functional constraints
+from which the models are written and the clocks propagated. Each compared
+port is timed from the edge at its clock pin with a delay of zero, and its
+setup or hold figure is taken as the model takes it, from the data delay to
+each register less that register's clock delay plus its check, the worst over
+registers. Clock uncertainty enters neither side. The flat figures are given
+with the constraints' derates (5% on cells and nets, 10% on the SRAMs) and
+without any, beside the SS model's arcs at the same slews and load.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin comparison
+   :end-before: .. end comparison
+
+The input checks of the model agree with the flat figures that carry the
+derates, and its clock-to-output delays agree with those that carry none. The
+remaining differences on outputs come from a load that falls between two
+entries of a table, which the timer interpolates linearly.
+
+11.3 What the models leave out
+------------------------------
+
+A top level that times the block through its models must add or keep apart
+the following.
+
+* OCV derates on clock-to-output delays. The model's output delays are
+  nominal, while its input checks already hold the block's derates, so a top
+  level should derate the model's delay arcs and leave its check arcs alone.
+* Clock uncertainty, which the top level sets for its own clocks.
+* Internal paths. Register-to-register paths appear only as the minimum
+  period of core_clk, and paths between core_clk and cfg_clk inside the block
+  not at all. Sign-off times them flat.
+* The variation of the block's own clock trees. The models carry one clock
+  tree path per clock and corner, and the spread of the port registers about
+  the mean is folded into the arcs without any reconvergence credit.
+* The SRAM views, which are typical only (section 8).
+* Slews and loads outside a table's index range, where the timer extrapolates
+  from the last two entries.
+* Scan shift. Both models are for the functional mode with `scan_en` held at
+  zero, and the arcs on `scan_in` are the scan flops' functional-mode checks.
+  Shift timing needs the netlist, the SPEF and the shift constraints.
+* The drivers and loads of the constraints, since the models are written
+  without `set_driving_cell` and read the real slew and load at the top level.
+
+12. Open items
+==============
+
+* The setup slack at sign-off is small, so a later layout can move every
+  figure of this datasheet. The tables are refreshed from the release run with
+  `make integration-tables`.
+* No capture mode is constrained, so at-speed capture through the scan chains
+  is not timed.
+* The drop is computed without a bump map (section 7).
+* The SRAM views are typical only and have no layout (section 8).
+* Only the SS model has been compared with flat timing, on 19 ports. The FF
+  model and hold at FF are not compared.
+* The power is given at the typical corner only.
