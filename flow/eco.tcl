@@ -34,6 +34,16 @@ puts [format "eco: routed layout, setup %.2f ps, hold %.2f ps" $setup_before $ho
 # Repair
 # ----------------------------------------------------------------------------
 
+# Sign-off's extraction reads hold at the SRAM data pins several ps below
+# this one, so the SRAM clock pins carry more hold uncertainty in the repair
+set sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend sram_clock_pins [get_pins [$inst getName]/$sram_clock_pin]
+  }
+}
+set_clock_uncertainty -hold $eco_sram_hold_uncertainty $sram_clock_pins
+
 # Fillers are taken out so that new cells find sites, and put back after
 if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
   if {[info procs tool_routed_repair] eq ""} {

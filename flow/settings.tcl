@@ -183,7 +183,12 @@ set route_scan_margin  2.0
 
 # Margins that the repair of the routed layout aims for on extracted wires
 set eco_setup_margin   10.0
-set eco_hold_margin    15.0
+set eco_hold_margin    8.0
+
+# Hold uncertainty at the SRAM clock pins in that repair, the constraints'
+# 8 ps and as much again
+set sram_clock_pin            clk
+set eco_sram_hold_uncertainty 16.0
 
 # Detailed routing starts only from a global route that meets setup within this
 set route_setup_gate   -15.0
