@@ -135,7 +135,60 @@ covers it.
        (section 5.1).
      - quarter_load, own power check tg-03 (36.7% of full load)
 
-2. Checked and held
+2. Findings on the layout and the bench
+=======================================
+
+Four more cases came from the routed layout, its sign-off runs and the bench
+after the freeze. The last column names the run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - Route-04 held 7,272 hold cells, 12% of its instances. Most were
+       chains that the router's hold repair had put on ends that already met
+       hold, since it keeps slack in hand by default. Only 1,567 sat on the
+       input buses, whose minimum delay of 0 from the mean clock arrival
+       needs 15 to 30 ps with the 5% derates.
+     - medium
+     - Hold repair pads only ends that miss its margin, and the routed
+       layout gets a last repair on extracted wires. Capture registers
+       clocked ahead of the mean were tried and not kept.
+     - hold-01, own hold and power checks of the release run
+   * - 15
+     - Sign-off's setup slack was +1.1 ps. Seven of the ten worst paths ran
+       from a scan input through four or five delay cells of hold padding,
+       and three from `cal_tvalid` through the row control's slot logic.
+     - medium
+     - The padding is gone with case 14, and the routed layout is repaired
+       to 10 ps of setup on extracted wires.
+     - full-03 record (worst paths), release run
+   * - 16
+     - Mutant 10 holds the calibration ready copy of lane pair 2 high. The
+       pair's input register then loads a held beat early, but each SRAM
+       write reads the beat of its own handshake, so no port differs.
+     - low
+     - The top checks in every cycle after reset that each pair's ready copy
+       equals `cal_tready`. The mutant check simulates without assertions,
+       so the mutant stays a survivor that changes power only.
+     - cal_ahead and backpressure, in which the check fires on the fault
+   * - 17
+     - From a random register state, the top's check of the lanes against
+       the sideband fired at the first edges in every bench test, because
+       its enable was a reset copy that starts at any value. The checks of
+       the row control and the output FIFO had the same enable.
+     - low
+     - The checks start once a low reset has passed the reset copies. Only
+       checks read the new registers, and the netlist is unchanged.
+     - bench-random-init (24 of 24 runs pass; 24 of 24 failed before)
+
+3. Checked and held
 ===================
 
 The following were recomputed and held: the map buffer size (three rows of

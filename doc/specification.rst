@@ -640,3 +640,8 @@ core       409.806 at 2.160     66.960 at 2.160     27,441
 =========  ===================  ==================  ===========
 
 A later RTL change needs a reason from a report, a review or a failing test.
+
+One change has been made since, to checking code alone, because the bench
+failed from a random register state: the RTL's assertions start once a low
+reset has passed the reset copies (commit 205684a). Synthesis gives the same
+netlist as at 7024af4.
