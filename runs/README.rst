@@ -137,6 +137,66 @@ in this folder, named after the run.
      - 0 (deck)
      - -
      - full-03.rst
+   * - hold-01
+     - 7024af4
+     - rebuilds A to G
+     - +13.3 (G)
+     - 0
+     - +3.3 (G)
+     - -
+     - -
+     - -
+     - hold-01.rst
+   * - route-05
+     - 7024af4
+     - eco, final
+     - +10.36
+     - 0
+     - +8.07
+     - 0
+     - 0
+     - -
+     - route-05.rst
+   * - full-04
+     - 9bf6df5 + bench checks
+     - sign-off of route-05
+     - +14.52
+     - 0
+     - +2.65
+     - -
+     - 0 (deck)
+     - -
+     - route-05.rst
+   * - eco-01
+     - 7024af4
+     - eco, sign-off slack
+     - +14.62
+     - 0
+     - +4.27
+     - -
+     - -
+     - -
+     - route-05.rst
+   * - eco-02
+     - 7024af4
+     - eco, final
+     - +10.43
+     - 0
+     - +15.05
+     - -
+     - -
+     - -
+     - route-05.rst
+   * - eco-03
+     - 7024af4
+     - eco, sign-off slack
+     - +14.52
+     - 0
+     - +4.77
+     - -
+     - -
+     - -
+     - route-05.rst
 
 WNS and hold are the flow's own reports for layout runs and sign-off's
 figures (worst over both modes and corners) for sign-off runs. Area is the
