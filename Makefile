@@ -331,9 +331,10 @@ ci-layout: final
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(BUILD)/placed.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early
 
+# Hold may still miss after detailed routing: the eco stage repairs it
 ci-slack: final
 	@python3 scripts/check_slack.py place $(BUILD)/reports/place_timing.rpt signoff/pending
-	@python3 scripts/check_slack.py route $(BUILD)/reports/route_timing.rpt signoff/pending
+	@python3 scripts/check_slack.py final $(BUILD)/reports/final_timing.rpt signoff/pending
 
 # The slack check must fail on a report with a negative setup slack
 check-slack-bad:
