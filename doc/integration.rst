@@ -387,9 +387,9 @@ the following.
 12. Open items
 ==============
 
-* The setup slack at sign-off is small, so a later layout can move every
-  figure of this datasheet. The tables are refreshed from the release run with
-  `make integration-tables`.
+* Hold inside the block meets by +4.8 ps at sign-off. A top level that times
+  the block flat with another extraction can read less. The tables are
+  refreshed from a new layout with `make integration-tables`.
 * No capture mode is constrained, so at-speed capture through the scan chains
   is not timed.
 * The drop is computed without a bump map (section 7).

@@ -6,15 +6,15 @@ fayette_lin,bench_latency_cycles,17
 fayette_lin,bench_pixels_per_cycle,8
 fayette_lin,bench_steady_from_ns,819.363
 fayette_lin,bench_steady_to_ns,4810.75
-fayette_lin,cell_area_um2,9515.83
+fayette_lin,cell_area_um2,9311.11
 fayette_lin,core_area_um2,27440.6
 fayette_lin,die_area_um2,29518.9
 fayette_lin,excepted_endpoints,0
 fayette_lin,exceptions,1
-fayette_lin,hold_slack_ns,0.004977
+fayette_lin,hold_slack_ns,0.004766
 fayette_lin,period_ns,0.678
-fayette_lin,power_mw,72.8836
-fayette_lin,setup_slack_ns,0.001112
+fayette_lin,power_mw,72.6602
+fayette_lin,setup_slack_ns,0.01452
 fayette_lin,synth_cells,47880
 fayette_lin,timed_endpoints,72565
-fayette_lin,wire_length_um,344062
+fayette_lin,wire_length_um,341298
