@@ -262,22 +262,22 @@ specification, section 5.1).
 Each view is made by its own make target from the final layout, and `make
 views` makes all of those in the views folder. They are listed below.
 
-=============  ==============================  =============  =======  =====  ====================================
-View           File                            Make target    Corners  Modes  Notes
-=============  ==============================  =============  =======  =====  ====================================
-GDS            ``final/fayette_lin.gds``       ``gds``        -        -      made with ``final``, SRAM cells empty
-LEF            ``views/fayette_lin.lef``       ``lef``        -        -      abstract, every layer blocked
-Netlist        ``views/fayette_lin.v``         ``netlist``    -        both   scan stitched, no fill cells, taps
-                                                                              kept, no supply pins
-SPEF, SS       ``views/fayette_lin_ss.spef``   ``spef``       SS       both   one extraction of the routed layout
-SPEF, FF       ``views/fayette_lin_ff.spef``   ``spef``       FF       both   the same extraction
-Liberty, SS    ``views/fayette_lin_ss.lib``    ``lib_ss``     SS       func   written from the SS corner alone
-Liberty, FF    ``views/fayette_lin_ff.lib``    ``lib_ff``     FF       func   written from the FF corner alone
-SDC, func      ``views/fayette_lin_func.sdc``  ``sdc``        all      func   port delays refer to pins inside the
-                                                                              block
-SDC, shift     ``views/fayette_lin_shift.sdc`` ``sdc``        all      shift  port delays refer to pins inside the
-                                                                              block
-=============  ==============================  =============  =======  =====  ====================================
+=============  ===============================  =============  =======  =====  ====================================
+View           File                             Make target    Corners  Modes  Notes
+=============  ===============================  =============  =======  =====  ====================================
+GDS            ``final/fayette_lin.gds``        ``gds``        -        -      made with ``final``, SRAM cells empty
+LEF            ``views/fayette_lin.lef``        ``lef``        -        -      abstract, every layer blocked
+Netlist        ``views/fayette_lin.v``          ``netlist``    -        both   scan stitched, no fill cells, taps
+                                                                               kept, no supply pins
+SPEF, SS       ``views/fayette_lin_ss.spef``    ``spef``       SS       both   one extraction of the routed layout
+SPEF, FF       ``views/fayette_lin_ff.spef``    ``spef``       FF       both   the same extraction
+Liberty, SS    ``views/fayette_lin_ss.lib``     ``lib_ss``     SS       func   written from the SS corner alone
+Liberty, FF    ``views/fayette_lin_ff.lib``     ``lib_ff``     FF       func   written from the FF corner alone
+SDC, func      ``views/fayette_lin_func.sdc``   ``sdc``        all      func   port delays refer to pins inside the
+                                                                               block
+SDC, shift     ``views/fayette_lin_shift.sdc``  ``sdc``        all      shift  port delays refer to pins inside the
+                                                                               block
+=============  ===============================  =============  =======  =====  ====================================
 
 The views lie in the layout's build folder. The kit has one set of
 extraction rules, so the SS and FF SPEF files hold the same extraction, as

@@ -217,6 +217,26 @@ in this folder, named after the run.
      - 0 (deck)
      - -
      - full-05.rst
+   * - route-07
+     - b60c894 (clean clone)
+     - final, views
+     - +10.36
+     - 0
+     - +8.07
+     - 0
+     - 0
+     - -
+     - full-06.rst
+   * - full-06
+     - b60c894 (clean clone)
+     - release sign-off of route-07
+     - +14.52
+     - 0
+     - +4.77
+     - -
+     - 0 (deck)
+     - -
+     - full-06.rst
 
 WNS and hold are the flow's own reports for layout runs and sign-off's
 figures (worst over both modes and corners) for sign-off runs. Area is the
@@ -225,5 +245,5 @@ of it). Overflow is that of global routing after its extra iterations, in
 gcell edges over the adjusted capacity (all with free physical tracks), and
 DRC the router's markers or sign-off's deck. The project's own target
 scripts ran as tg-01 on route-02, tg-02 on route-03 (idle power failed) and
-tg-03 on route-04 and tg-04 on route-06; their figures are in the records
-of those layouts.
+tg-03 on route-04, tg-04 on route-06 and tg-05 on route-07; their figures
+are in the records of those layouts.

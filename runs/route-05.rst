@@ -53,16 +53,16 @@ The eco stage repairs on the router's extraction, and sign-off's reads hold
 at the SRAM data pins about 5 to 8 ps lower. A larger margin on every end
 padded ends all over the block.
 
-=======  ==============================================  ======  =========  =========
-Run      Eco stage                                       Cells   Setup      Hold
-                                                                 sign-off   sign-off
-=======  ==============================================  ======  =========  =========
-route-05 hold margin 8 ps                                54,729  +14.5 ps   +2.6 ps
-eco-01   hold margin 12 ps                               56,717  +14.6 ps   +4.3 ps
-eco-02   hold margin 15 ps                               58,804  -          -
-eco-03   8 ps, and 16 ps of hold uncertainty at the      54,817  +14.5 ps   +4.8 ps
-         SRAM clock pins
-=======  ==============================================  ======  =========  =========
+========  ==============================================  ======  =========  =========
+Run       Eco stage                                       Cells   Setup      Hold
+                                                                  sign-off   sign-off
+========  ==============================================  ======  =========  =========
+route-05  hold margin 8 ps                                54,729  +14.5 ps   +2.6 ps
+eco-01    hold margin 12 ps                               56,717  +14.6 ps   +4.3 ps
+eco-02    hold margin 15 ps                               58,804  -          -
+eco-03    8 ps, and 16 ps of hold uncertainty at the      54,817  +14.5 ps   +4.8 ps
+          SRAM clock pins
+========  ==============================================  ======  =========  =========
 
 eco-02 was not judged by sign-off, since its 4,000 extra cells ruled it
 out. eco-03 is kept (commit 7d4ec94): its worst hold path is a scan path
