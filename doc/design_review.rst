@@ -160,7 +160,7 @@ after the freeze. The last column names the run or check that covers each.
      - Hold repair pads only ends that miss its margin, and the routed
        layout gets a last repair on extracted wires. Capture registers
        clocked ahead of the mean were tried and not kept.
-     - hold-01, own hold and power checks of the release run
+     - hold-01; release run full-06 (sign-off slack, own power check)
    * - 15
      - Sign-off's setup slack was +1.1 ps. Seven of the ten worst paths ran
        from a scan input through four or five delay cells of hold padding,
@@ -168,7 +168,7 @@ after the freeze. The last column names the run or check that covers each.
      - medium
      - The padding is gone with case 14, and the routed layout is repaired
        to 10 ps of setup on extracted wires.
-     - full-03 record (worst paths), release run
+     - full-03 record (worst paths); release run full-06 (+14.5 ps)
    * - 16
      - Mutant 10 holds the calibration ready copy of lane pair 2 high. The
        pair's input register then loads a held beat early, but each SRAM
