@@ -645,3 +645,167 @@ One change has been made since, to checking code alone, because the bench
 failed from a random register state: the RTL's assertions start once a low
 reset has passed the reset copies (commit 205684a). Synthesis gives the same
 netlist as at 7024af4.
+
+17. Release 1.1: galvo position timeout
+=======================================
+
+17.1 Purpose
+------------
+
+In release 1.0 a head's galvo position stays valid once a sample has
+arrived. If the galvo stream of a head stops, the loop goes on correcting
+every row against the last position it received. Release 1.1 lets the
+position go stale after a set number of rows, so that the loop holds I and C
+until the stream returns. The change is made as a functional ECO on the
+routed database of release 1.0 (section 17.6). With every timeout field at
+zero from core_rst_n on, the block behaves exactly as release 1.0 apart from
+the ID value.
+
+17.2 Registers
+--------------
+
+The changed and new registers are listed below. All other registers are as
+in section 8.
+
+=======  ===================  ======  ===========  ========================================
+Offset   Name                 Access  Reset        Fields
+=======  ===================  ======  ===========  ========================================
+0x000    ID                   RO      0x464C0101   identification
+0x004    STATUS               RW1C    0            [0] cal_length, [1] pix_length,
+                                                   [2] tag_mismatch, [3] bad_slot,
+                                                   [4] galvo_timeout
+0x018    GALVO_TIMEOUT_COUNT  RO      0            [15:0] count
++0x18    TRIGGER (head h)     RW      0            [0] trigger enable, [11:8] timeout
+=======  ===================  ======  ===========  ========================================
+
+STATUS bit 4 and GALVO_TIMEOUT_COUNT behave like the four existing bits and
+counters: writing 1 to the bit clears the bit and the counter, the counter
+saturates at 0xFFFF, and both are cleared by core_rst_n and not by
+cfg_rst_n. The timeout field is reset by cfg_rst_n. TRIGGER bits [7:1] and
+[31:12] read as zero.
+
+17.3 Row count and timeout
+--------------------------
+
+Each head h keeps a row count of 4 bits, cleared by core_rst_n. Edges are
+numbered as in section 9.2, where the row ends at edge m.
+
+* A galvo sample of head h accepted at edge k clears the count at edge k+1,
+  the edge at which the sample is written to the held position.
+* A pixel row of 256 beats with tag (h, r) that ends at edge m adds one to
+  the count at edge m+2, saturating at 15. These are exactly the rows that
+  would update the loop (section 9.2), whether or not an update is made.
+  Rows of other lengths are not counted.
+* With T the timeout field of head h as it stands before edge m+2, the row
+  times the head out if T is not zero and its new count is at least T.
+  The head's valid bit is then cleared at edge m+2.
+* A timeout event is raised if the row times the head out and the valid bit
+  was set before edge m+2. The event is registered at edge m+2, and sets
+  STATUS bit 4 and adds one to GALVO_TIMEOUT_COUNT at edge m+3. A row that
+  times out a head whose bit is already clear raises no event.
+
+The row in which a sample arrives counts, so a head times out at the T-th
+row end after its last sample. With one sample per row, T = 1 times the
+head out at every row unless the sample is accepted at edge m+1 exactly,
+so T of 2 or more must be used. The compare is "at least T" rather than
+"equal to T", so that a write of T at or below the current count takes
+effect at the next row instead of waiting for a count that cannot come.
+
+The loop update of the row that times the head out reads the cleared bit,
+so no update is made: I and C hold, and the line period stays period(h) of
+section 9.2 with C held (a LINE_PERIOD write still changes it). No later
+row updates the head until a new sample sets the bit again. The count is
+kept while the bit is clear, so a head raises one event for each stale
+interval. A cleared bit stays clear until the next sample of the head,
+whatever is written to T.
+
+LINE_STATUS bit 31 reads the valid bit together with a sample in the galvo
+pin register, as in release 1.0. After a timeout at edge m+2 with no sample
+accepted at edge m+2, a read at a cfg edge after m+2 returns 0, and a read
+at a cfg edge up to m+2 returns 1.
+
+17.4 Orders
+-----------
+
+The outcome of each order in which the new state can meet another request
+is given below.
+
+=============================================  ==============================================================
+Order                                          Outcome
+=============================================  ==============================================================
+sample of head h accepted at edge m+1 and a    the sample wins: the count is 0 and the valid bit is set
+row of head h counted at edge m+2              after edge m+2, the row does not time out and raises no
+                                               event, and its update uses the sample
+sample of head h accepted at edge m+2 and a    the row is counted and may time the head out and raise an
+row of head h counted at edge m+2              event. The sample then sets the bit and clears the count at
+                                               edge m+3, and the row's update uses the sample (section 9.2)
+sample of another head at either edge          no effect on head h
+write of T below or equal to the current       the next counted row of the head times it out, since its
+count                                          count is at least T. The count itself is not changed
+write of T = 0                                 no later row times the head out. The count runs on, and a
+                                               valid bit already cleared stays clear until the next sample
+write of T and a row counted at edge m+2       the row uses T as it stands before edge m+2, so a write that
+                                               commits at edge m+1 or earlier is used
+trigger enable low                             the count and the timeout do not depend on the enable. I
+                                               and C are zero while it is low (section 9.3), and the loop
+                                               updates after the enable rises only once the bit is set
+core_rst_n                                     clears the counts, the valid bits, the registered event,
+                                               STATUS bit 4 and GALVO_TIMEOUT_COUNT
+cfg_rst_n                                      sets every T to zero, which the next counted row reads.
+                                               Counts, valid bits, status and counter run on, and a valid
+                                               bit already cleared stays clear until the next sample
+STATUS write of 1 to bit 4 and a timeout       the event wins: the bit stays set and the counter restarts
+event at the same core edge                    at 1
+timeout events of two heads at one edge        cannot happen: rows of the block end at least 256 cycles
+                                               apart, and each row counts for one head only
+=============================================  ==============================================================
+
+Every timeout field is read from its cfg_clk register across the synchronous
+core-to-cfg path of section 11, like the rest of TRIGGER, so there is no new
+crossing. The saturation of GALVO_TIMEOUT_COUNT takes 65,535 stale intervals
+of at least one row each, about 17 million cycles, which the bench cannot
+reach. It is tested by a simulation of the status counters alone.
+
+17.5 Hardware
+-------------
+
+The change adds these registers:
+
+=========================  ========  =======  =====================================================
+Register                   Clock     Flops    Clock gate
+=========================  ========  =======  =====================================================
+timeout fields             cfg_clk   32       the TRIGGER register's gate of each head
+row counts                 core_clk  32       one new gate for each head
+timeout event              core_clk  1        free-running, like the event registers of the row
+                                              controller
+galvo_timeout status bit   core_clk  1        free-running, like the other status bits
+GALVO_TIMEOUT_COUNT        core_clk  16       free-running, like the other counters
+clear strobe edge          core_clk  1        free-running
+clear strobe bit           cfg_clk   1        free-running
+=========================  ========  =======  =====================================================
+
+The row-count gate of head h is enabled by the sheet alignment's reset, by
+`row_done` with a tag of head h (high before edge m+2) and by the galvo pin
+register holding a sample of head h (high before edge k+1). The valid bits,
+the read data register and the status clear logic change function but keep
+their registers. Fields added in release 1.1 read as zero in release 1.0, so
+the register file ORs their read data into the read data register beside
+the release 1.0 multiplexer. Every new register is a scan flop and is
+stitched into the nearest chains of its own clock.
+
+17.6 ECO
+--------
+
+Release 1.1 is built on release 1.0's routed database. The register-transfer
+change is a patch to the frozen RTL, and it is synthesized with the same
+script as release 1.0. The registers whose next-state function differs, and
+the new ones, are found by an equivalence comparison of the two synthesized
+netlists, with registers paired by name. Their fan-in cones are copied from
+the new netlist into the database down to nets that the database already
+holds with the same function, and gates that then drive nothing are removed.
+New cells are placed in free sites beside their loads while every release
+1.0 cell stays where it stands and keeps its size. Nets whose pins changed
+are routed again, and the router may also move wires of neighbouring nets.
+Setup and hold are then repaired at every endpoint, by buffers alone, and
+fill, GDS and the views are written again. Release 1.0 has no spare cells,
+so the change uses all layers.
