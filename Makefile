@@ -309,12 +309,18 @@ bench-random-init:
 	  BENCH_MODELS=tb/fakeram_256x64.sv BENCH_SEEDS="$(BENCH_SEEDS)" BENCH_JOBS=$(BENCH_JOBS) DESIGN_JSON=$(DESIGN_JSON) \
 	  scripts/bench_random_init.sh $(BENCH_RANDOM_OUT)
 
-# The whole sign-off: the command's every check, then the project's own
-# target scripts on the same layout
-.PHONY: signoff
+# The whole sign-off of release 1.1: release 1.0's layout is rebuilt and
+# changed by the ECO, then the command's every check runs on the ECO's
+# configuration, then the project's own target scripts on the same layout
+.PHONY: signoff signoff-1.0
 SIGNOFF_FLAGS ?=
 
-signoff: final views
+signoff: eco1
+	@$(SIGNOFF) run $(ECO_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_eco1; \
+	  status=$$?; $(MAKE) check-targets-eco1 || exit 1; exit $$status
+
+# Release 1.0's own sign-off, on its rebuilt layout
+signoff-1.0: final views
 	@$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin; \
 	  status=$$?; $(MAKE) check-targets || exit 1; exit $$status
 
@@ -609,5 +615,11 @@ integration-tables:
 	  --chains $(CHAINS) --compare $(COMPARE_TABLE) \
 	  --layout-run "$(LAYOUT_RUN)" --signoff-run "$(SIGNOFF_RUN)" --targets-run "$(TARGETS_RUN)" \
 	  --out doc/integration_tables.rst
+
+# ----------------------------------------------------------------------------
+# Release 1.1 ECO
+# ----------------------------------------------------------------------------
+
+include eco/eco.mk
 
 FORCE:
