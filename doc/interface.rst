@@ -196,3 +196,62 @@ is on its way to cfg_clk
 cfg_rst_n during a loop update              the update uses the register values before or after the
                                             reset, taken at one edge
 ==========================================  ==========================================================
+
+6. Release 1.1: galvo position timeout
+======================================
+
+6.1 Registers and events
+------------------------
+
+Release 1.1 adds the fields below. The function is in the block
+specification, section 17. Release 1.0 returns zero for every one of these
+fields, and its ID reads 0x464C0100.
+
+===========================  ===================================================
+Register                     Release 1.1 content
+===========================  ===================================================
+ID (0x000)                   0x464C0101
+STATUS (0x004)               bit 4 galvo_timeout, RW1C like bits 3:0
+GALVO_TIMEOUT_COUNT (0x018)  [15:0] timeout events, saturating at 0xFFFF
+TRIGGER (+0x18 of head h)    [11:8] timeout T of head h, RW, reset 0
+===========================  ===================================================
+
+A row of head h that ends at edge m is counted at edge m+2, and a timeout
+event of that row sets STATUS bit 4 and is counted at edge m+3. The clear of
+STATUS bit 4 follows section 3.2: it acts at the core edge after the cfg
+edge at which the write commits, and an event at that edge wins.
+
+6.2 Requests that meet
+----------------------
+
+The outcome of each pair of requests that can meet on the new state is given
+below. Edges are numbered from the edge m of the row's last beat.
+
+==========================================  ==========================================================
+Requests                                    Outcome
+==========================================  ==========================================================
+galvo sample of head h accepted at edge     the sample wins: no timeout, no event, and the row's loop
+m+1 and a row of head h                     update uses the sample
+galvo sample of head h accepted at edge     the row may time the head out and raise an event, and the
+m+2 and a row of head h                     row's update still uses the sample
+write of T and a row counted at edge m+2    a write that commits at edge m+1 or earlier is used, a later
+                                            one acts from the next row
+write of T at or below the current count    the next counted row of the head times it out
+write of T = 0 after a timeout              no later timeout, and the position stays invalid until the
+                                            next sample of the head
+read of LINE_STATUS of head h around a      a read at a cfg edge up to m+2 returns bit 31 set, a read at
+timeout at edge m+2, no sample              a later cfg edge returns it clear
+STATUS write of 1 to bit 4 and a timeout    the event wins: the bit stays set and the counter restarts
+event at the same core edge                 at 1
+read of STATUS or GALVO_TIMEOUT_COUNT and   an event counted at the core edge before the cfg edge of the
+a timeout event                             read is seen, one counted at that cfg edge is not
+==========================================  ==========================================================
+
+6.3 Resets
+----------
+
+core_rst_n clears the row counts, the valid bits, STATUS bit 4 and
+GALVO_TIMEOUT_COUNT. cfg_rst_n sets every T to zero, which the next counted
+row reads, and leaves the count, the valid bits, the status bit and the
+counter as they are, so a position made invalid before the reset stays
+invalid until the next sample of its head.
