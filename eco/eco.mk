@@ -103,6 +103,12 @@ $(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).spef &: $(ECO_STAM
 
 eco1-layout: $(ECO_FINAL).odb
 
+# The frozen table's except list must be the one this ECO makes
+.PHONY: eco1-except-check
+eco1-except-check: eco1-layout
+	@python3 eco/frozen_except.py --check --removed $(ECO_BUILD)/reports/eco_removed.txt \
+	  --summary $(ECO_WORK)/summary.json --toml $(ECO_CFG)
+
 $(ECO_FINAL).gds: $(ECO_FINAL).def flow/gds.py
 	@echo "eco1-gds: log in $(ECO_LOGS)/gds.log"
 	@$(PYTHON_EXE) flow/gds.py --def $(ECO_FINAL).def --top $(TOP) --tech $(KLAYOUT_TECH) \
