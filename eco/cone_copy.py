@@ -19,6 +19,7 @@ FLOP = re.compile(r"^(DFF|SDF)")
 GATE = re.compile(r"^ICG")
 MACRO = re.compile(r"^fakeram")
 BUFFER = re.compile(r"^BUF")
+DELAY = re.compile(r"^(BUF|HB[0-9])")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SCAN_PART = 20
 SCAN_TWIN = re.compile(r"^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$")
@@ -146,6 +147,99 @@ class Values:
                     result = eval(code, {}, {"v": values}) & self.mask
         self.memo[net] = result
         return result
+
+
+class Cnf:
+    """Clauses of cones, for a proof that two nets are equal."""
+
+    def __init__(self):
+        self.count = 1
+        self.clauses = [[1]]
+        self.leaves = {}
+
+    def fresh(self):
+        self.count += 1
+        return self.count
+
+    def leaf(self, key):
+        if key not in self.leaves:
+            self.leaves[key] = Literal(self, self.fresh())
+        return self.leaves[key]
+
+
+class Literal:
+    """A literal whose operators add the clauses of their gate."""
+
+    def __init__(self, cnf, number):
+        self.cnf = cnf
+        self.number = number
+
+    def __invert__(self):
+        return Literal(self.cnf, -self.number)
+
+    def __and__(self, other):
+        a, b, z = self.number, other.number, self.cnf.fresh()
+        self.cnf.clauses += [[-z, a], [-z, b], [z, -a, -b]]
+        return Literal(self.cnf, z)
+
+    def __or__(self, other):
+        a, b, z = self.number, other.number, self.cnf.fresh()
+        self.cnf.clauses += [[z, -a], [z, -b], [-z, a, b]]
+        return Literal(self.cnf, z)
+
+    def __xor__(self, other):
+        a, b, z = self.number, other.number, self.cnf.fresh()
+        self.cnf.clauses += [[-z, a, b], [-z, -a, -b], [z, -a, b], [z, a, -b]]
+        return Literal(self.cnf, z)
+
+
+def cone_literal(netlist, functions, cnf, net, memo):
+    """The literal of a net, its cone down to registers, gates, macros and ports."""
+    if net in memo:
+        return memo[net]
+    if net == "1'b0":
+        result = Literal(cnf, -1)
+    elif net == "1'b1":
+        result = Literal(cnf, 1)
+    else:
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            result = cnf.leaf(f"undriven:{net}")
+        elif driver[0] == "":
+            result = cnf.leaf(f"port:{net}")
+        else:
+            cell, pin = driver
+            master, _ = netlist.cells[cell]
+            code = functions.get(master, {}).get(pin)
+            if cell_class(master) != "logic" or code is None:
+                result = cnf.leaf(f"cell:{cell}:{pin}")
+            else:
+                values = {p: cone_literal(netlist, functions, cnf, n, memo)
+                          for p, n in netlist.inputs(cell).items()}
+                result = eval(code, {}, {"v": values})
+    memo[net] = result
+    return result
+
+
+def proved_equal(functions, first, first_net, second, second_net, work):
+    """True if the two nets are equal for every value of their leaves."""
+    import subprocess
+    cnf = Cnf()
+    a = cone_literal(first, functions, cnf, first_net, {})
+    b = cone_literal(second, functions, cnf, second_net, {})
+    miter = a ^ b
+    cnf.clauses.append([miter.number])
+    path = f"{work}/miter.cnf"
+    with open(path, "w") as out:
+        out.write(f"p cnf {cnf.count} {len(cnf.clauses)}\n")
+        for clause in cnf.clauses:
+            out.write(" ".join(map(str, clause)) + " 0\n")
+    answer = subprocess.run(["z3", "-dimacs", path], capture_output=True, text=True).stdout
+    if "UNSATISFIABLE" in answer:
+        return True
+    if "SATISFIABLE" in answer:
+        return False
+    raise SystemExit(f"cone_copy: the solver gave no answer on {first_net}: {answer.strip()}")
 
 
 # ----------------------------------------------------------------------------
@@ -426,6 +520,7 @@ class Eco:
         self.copied = {}         # new-netlist net -> database net
         self.connections = []    # (cell, pin, net)
         self.reused = 0
+        self.refuted = 0
         self.places = {}         # new cell -> anchor
         self.sources = {}        # copied cell -> its cell in the new netlist
 
@@ -450,20 +545,21 @@ class Eco:
         for name, (master, _) in self.new.cells.items():
             if cell_class(master) == "macro" and name not in self.old.cells:
                 raise SystemExit(f"new macro {name}: not handled by this ECO")
+        # scan outputs are tied low until the layout stitches the chains
         for port, direction in self.new.ports.items():
+            if port.startswith("scan_out"):
+                continue
             if direction == "output" and self.new_values.of(port) != self.old_values.of(port):
                 raise SystemExit(f"output {port} changes: not handled by this ECO")
         return changed, added, removed
 
     # ---------------------------------------------------------------- database nets
     def old_net_in_layout(self, net):
-        """The database net that carries an old-netlist net, if its driver stands."""
+        """The database net of a net of release 1.0's final netlist, if it is logic's."""
         if net not in self.layout.net_pins:
             return None
         driver = self.old.drivers.get(net)
         if driver is None or driver[0] == "":
-            return None
-        if self.layout.driver(net, self.lef_pins) != driver:
             return None
         return net
 
@@ -515,6 +611,11 @@ class Eco:
         old_net = self.old_by_value.get(self.new_values.of(net))
         if old_net is not None and self.new_values.of(net) not in (0, self.new_values.mask):
             layout_net = self.old_net_in_layout(old_net)
+            # equal vectors only propose a net, which a proof must confirm
+            if layout_net is not None and not proved_equal(
+                    self.functions, self.new, net, self.old, old_net, self.args.out):
+                self.refuted += 1
+                layout_net = None
             if layout_net is not None:
                 self.reused += 1
                 self.copied[net] = layout_net
@@ -620,9 +721,17 @@ class Eco:
 
     # ---------------------------------------------------------------- plan
     def run(self):
+        # a net of release 1.0 for each vector, one driven by logic before one
+        # behind a buffer or delay cell
         for net in self.old.drivers:
-            if self.old_net_in_layout(net) is not None:
-                self.old_by_value.setdefault(self.old_values.of(net), net)
+            if self.old_net_in_layout(net) is None:
+                continue
+            value = self.old_values.of(net)
+            master = self.old.cells[self.old.drivers[net][0]][0]
+            if value not in self.old_by_value or (
+                    DELAY.match(self.old.cells[self.old.drivers[self.old_by_value[value]][0]][0])
+                    and not DELAY.match(master)):
+                self.old_by_value[value] = net
         changed, added, removed = self.compare()
         if removed:
             raise SystemExit(f"registers or gates removed by the change: {removed[:5]}; not handled by this ECO")
@@ -831,6 +940,7 @@ class Eco:
             "cells_added": dict(counts),
             "nets_added": len(self.new_nets),
             "nets_reused": self.reused,
+            "reuses_refuted": self.refuted,
             "copied_by_unit": dict(sorted(defaultdict_count(
                 source.split(".")[0] if "." in source else "(top)" for source in self.sources.values()).items())),
             "scan_segments": [{"after": a, "cells": len(o)} for a, o, _ in self.scan_edits],
@@ -838,7 +948,7 @@ class Eco:
         with open(f"{out}/summary.json", "w") as file:
             json.dump(summary, file, indent=2)
         print(f"cone_copy: {len(changed)} changed pins, {len(added)} new registers and gates, "
-              f"{sum(counts.values())} cells to add, {self.reused} nets reused")
+              f"{sum(counts.values())} cells to add, {self.reused} nets reused, {self.refuted} refuted by proof")
 
 
 def main():

@@ -76,14 +76,14 @@ eco1-start-check: final
 ECO_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-ECO_PLAN_INPUTS := $(NETLIST) $(ECO_NETLIST) $(ECO_START).def $(BUILD)/scan_chains.txt eco/cone_copy.py
+ECO_PLAN_INPUTS := $(ECO_START).v $(ECO_NETLIST) $(ECO_START).def $(BUILD)/scan_chains.txt eco/cone_copy.py
 
 $(ECO_STAMPS)/plan.md5: eco1-synth eco1-start-check FORCE
 	$(call stamp,$(ECO_PLAN_INPUTS))
 
 $(ECO_WORK)/edits.tcl $(ECO_WORK)/summary.json $(ECO_WORK)/scan_chains.txt &: $(ECO_STAMPS)/plan.md5
 	@mkdir -p $(ECO_WORK)
-	@python3 eco/cone_copy.py --old $(NETLIST) --new $(ECO_NETLIST) --def $(ECO_START).def \
+	@python3 eco/cone_copy.py --old $(ECO_START).v --new $(ECO_NETLIST) --def $(ECO_START).def \
 	  --lef $(ECO_LEFS) --lib $(SYNTH_LIBS) --chains $(BUILD)/scan_chains.txt --out $(ECO_WORK)
 
 eco1-plan: $(ECO_WORK)/edits.tcl
@@ -175,3 +175,25 @@ check-targets-eco1: eco1-layout
 	  TARGETS=$(ECO_BUILD)/targets
 
 endif
+
+# ----------------------------------------------------------------------------
+# Continuous integration of the ECO
+# ----------------------------------------------------------------------------
+
+ECO_CI_FUNCTION ?= lock,design,bench,mutants
+
+.PHONY: ci-eco1 ci-eco1-model ci-eco1-function ci-eco1-flow
+
+ci-eco1: ci-eco1-model ci-eco1-function ci-eco1-flow
+
+ci-eco1-model: eco1-src
+	@python3 $(ECO_SRC)/model/test_model.py
+
+ci-eco1-function: eco1-src
+	$(SIGNOFF) run $(ECO_CFG) --only $(ECO_CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/eco1_function
+
+# The changed layout, its except list and slack, and its netlist proved
+# equal to the patched RTL
+ci-eco1-flow: eco1-except-check
+	@python3 scripts/check_slack.py final $(ECO_BUILD)/reports/final_timing.rpt signoff/pending
+	@$(MAKE) --no-print-directory equiv BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) EQUIV_NETLIST=$(ECO_FINAL).v
