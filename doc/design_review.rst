@@ -198,3 +198,138 @@ arithmetic bounds (root at most 11,585, radicand below 2^28), pin counts on
 every edge, the outline against the SRAM row, the SRAM read path, the
 `out_tready` path, the two-stage multiply and the share of gated flops (about
 95%).
+
+4. Review of the release 1.1 change
+===================================
+
+The galvo position timeout of release 1.1 (specification, section 17) was
+reviewed before its patch was written, by a review that took no part in the
+change and got the requirements, the specification's change section and the
+ECO plan. It worked the orders of the new state, the read of the timeout
+field across the clocks, the new clock gates, the ECO's timing on the strip
+and the sign-off checks that a functional ECO trips, and ran two frozen-check
+probes on edited copies of release 1.0's DEF. Each case below held against
+the plan as it then stood. The last column names the check, run or bench test
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The plan listed removed fill cells and every added flop under the
+       frozen table's except list. The placement keep ignores fill, and an
+       added flop is a change only under the clock-tree keep, so each such
+       name failed as matching no change (probe runs).
+     - high
+     - The clock tree is kept as well. The except list holds exactly the
+       release 1.0 cells that the sweep removed and the added registers and
+       gates, written from the ECO's own logs by a script, and a check fails
+       when the committed list differs.
+     - eco1-except-check (CI); frozen check of the ECO's sign-off
+   * - 19
+     - Cells moved and nets rerouted were to be fixed from the netlist
+       comparison, but the router also moves neighbouring wires and repair
+       adds buffers, and the specification claimed that base layers change
+       only where new cells stand.
+     - high
+     - The claim is dropped. Goals are set from the comparison with room
+       for repair buffers and moved wires, and stated in the ECO's sign-off
+       configuration.
+     - goals check of the ECO's sign-off
+   * - 20
+     - One new gate for all 32 row-count flops would drive them with an
+       ICGx1 and no tree, which broke the clock slew limit on an earlier
+       block with 19 flops.
+     - high
+     - One gate for each head, four flops each, enabled by that head's
+       finished row, sample or reset (specification, section 17.5).
+     - clocks and electrical checks of the ECO's sign-off
+   * - 21
+     - Repair limited to the changed paths misses release 1.0 registers
+       whose clock arrival moves when new sinks join their clock nets, with
+       only 4.8 ps of hold in hand at release 1.0.
+     - medium
+     - On extracted wires every endpoint is repaired, by buffers alone, with
+       release 1.0 cells held in size and place. Trial eco1-02 showed it: a
+       TRIGGER register's scan input missed hold by 3.7 ps once its gate had
+       four more sinks.
+     - slack check of the ECO's sign-off; run record eco1-01
+   * - 22
+     - Copying the read data cones would rebuild about 1,430 cells of the
+       read multiplexer on the block's tightest port path (84 ps at SS).
+     - medium
+     - The fields of release 1.1 are ORed into the read data register beside
+       the release 1.0 multiplexer, and the cone copy stops at every net
+       that the database already holds with the same function, proved by a
+       SAT miter. The read data change took a few dozen cells.
+     - ECO netlist comparison summary; slack check of the ECO's sign-off
+   * - 23
+     - An unregistered timeout event ran from the row controller across the
+       west end into the status counters on a cfg-to-core path of one core
+       period.
+     - medium
+     - The event is registered in the sheet alignment, and STATUS bit 4 and
+       the counter act at edge m+3.
+     - slack check; bench timeout tests (event edge)
+   * - 24
+     - "With every field at zero the block behaves as release 1.0" was false
+       after a timeout, since a cleared valid bit stays clear when T is set
+       to zero or cfg_rst_n acts.
+     - medium
+     - The claim holds from core_rst_n with T kept at zero, and the orders
+       table states that a cleared bit stays clear until the next sample.
+     - bench timeout tests (T = 0 after a timeout, cfg_rst_n)
+   * - 25
+     - With T = 1 and one sample per row, every row timed the head out, since
+       the row in which the sample arrives counts.
+     - medium
+     - The specification states the count, the T = 1 outcome and that T of 2
+       or more must be used with one sample per row.
+     - bench timeout tests (T = 1 and T = 2 with mid-row samples)
+   * - 26
+     - "At least T" departs from "the row that brings the count to T"
+       without saying so.
+     - low
+     - The choice and its reason (a write at or below the count acts at the
+       next row) are recorded in section 17.3.
+     - bench timeout tests (T written after 17 rows without a sample)
+   * - 27
+     - LINE_STATUS bit 31 around a timeout was not specified, so a model
+       could not predict a read at the edges of the event.
+     - medium
+     - Section 17.3 and the interface specification, section 6.2, give the
+       read at each cfg edge.
+     - bench timeout tests (LINE_STATUS reads)
+   * - 28
+     - The interface specification had no release 1.1 content.
+     - medium
+     - Interface specification section 6: registers, event edges, orders and
+       resets.
+     - the timeout tests, written against it
+   * - 29
+     - The counter's saturation at 0xFFFF needs about 17 million cycles,
+       beyond the bench's 40 s.
+     - medium
+     - A bench of the status counters alone saturates every counter.
+     - status counters bench
+   * - 30
+     - The row-count gate's enable was not named, and the sample gate's
+       port enable would open it one edge early.
+     - low
+     - Section 17.5 names the enable terms and their edges.
+     - bench timeout tests (one sample after five rows with T = 6)
+   * - 31
+     - The held period was called "P0 - C", which ignores the clamp; one
+       scan chain would grow by 50 flops; the ECO's sign-off figures had no
+       record.
+     - low
+     - The wording refers to period(h). New flops are stitched in parts of
+       at most 20 into the nearest chains of their clock. The ECO's
+       figures are recorded by a sign-off run with --record.
+     - scan shift target on the ECO's layout; record check

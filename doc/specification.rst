@@ -774,7 +774,7 @@ The change adds these registers:
 =========================  ========  =======  =====================================================
 Register                   Clock     Flops    Clock gate
 =========================  ========  =======  =====================================================
-timeout fields             cfg_clk   32       the TRIGGER register's gate of each head
+timeout fields             cfg_clk   32       one new gate for each head, on the TRIGGER load
 row counts                 core_clk  32       one new gate for each head
 timeout event              core_clk  1        free-running, like the event registers of the row
                                               controller
@@ -784,7 +784,10 @@ clear strobe edge          core_clk  1        free-running
 clear strobe bit           cfg_clk   1        free-running
 =========================  ========  =======  =====================================================
 
-The row-count gate of head h is enabled by the sheet alignment's reset, by
+The timeout field has a gate of its own, with the enable of the TRIGGER
+register's gate, so that the release 1.0 gate keeps its single flop and its
+clock arrival. The row-count gate of head h is enabled by the sheet
+alignment's reset, by
 `row_done` with a tag of head h (high before edge m+2) and by the galvo pin
 register holding a sample of head h (high before edge k+1). The valid bits,
 the read data register and the status clear logic change function but keep
@@ -804,7 +807,10 @@ netlists, with registers paired by name. Their fan-in cones are copied from
 the new netlist into the database down to nets that the database already
 holds with the same function, and gates that then drive nothing are removed.
 New cells are placed in free sites beside their loads while every release
-1.0 cell stays where it stands and keeps its size. Nets whose pins changed
+1.0 cell stays where it stands and keeps its size. The new flops stand beside
+their clock gate, and each new gate drives its four flops with no tree below
+it, so it takes the ICGx2 drive and is hung on the tree net that brings its
+flops to the arrival of the release 1.0 flops around them. Nets whose pins changed
 are routed again, and the router may also move wires of neighbouring nets.
 Setup and hold are then repaired at every endpoint, by buffers alone, and
 fill, GDS and the views are written again. Release 1.0 has no spare cells,

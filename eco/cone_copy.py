@@ -22,6 +22,7 @@ BUFFER = re.compile(r"^BUF")
 DELAY = re.compile(r"^(BUF|HB[0-9])")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SCAN_PART = 20
+NEW_GATE = re.compile(r"^ICGx1_")
 SCAN_TWIN = re.compile(r"^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$")
 
 
@@ -671,10 +672,19 @@ class Eco:
             root = self.layout.pin_net[(gate, driver[1])]
         tree = self.layout.buffer_tree(root, self.lef_pins)
 
+        # A new gate hangs where release 1.0's gates hang, a flop on a leaf
+        # among flops, so that both meet the tree's balanced arrival
+        kind = cell_class(self.new.cells[cell][0])
+
         def clocked(instance, pin):
-            return pin == "CLK" and cell_class(self.layout.masters[instance]) in ("flop", "gate")
+            return pin == "CLK" and cell_class(self.layout.masters[instance]) == kind
 
         return self.nearest(tree, anchor, clocked) or root
+
+    def clock_source(self, cell):
+        """The clock gate that drives a cell's clock pin, or None for a port."""
+        driver = self.new.drivers[self.new.cells[cell][1]["CLK"]]
+        return driver[0] or None
 
     def scan_enable_net(self, anchor):
         root = self.layout.pin_net[("PIN", "scan_en")]
@@ -745,12 +755,33 @@ class Eco:
                 if not match:
                     raise SystemExit(f"{cell}: {master} has no scan twin")
                 master = f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"
+            elif cell_class(master) == "gate":
+                # a new gate drives its flops with no tree below it
+                master = NEW_GATE.sub("ICGx2_", master)
             self.new_cells[cell] = master
         for cell in added:
             anchors[cell] = self.anchor_of(cell)
             if anchors[cell] is None:
                 raise SystemExit(f"{cell}: nothing placed near it to anchor it")
+
+        # Flops behind a gate of release 1.0 stand beside it. A new gate and
+        # its flops stand together at the centre of the flops' own anchors,
+        # so that no gated net runs far without a tree.
+        groups = defaultdict(list)
+        for cell in added:
+            if cell_class(self.new.cells[cell][0]) == "flop" and self.clock_source(cell):
+                groups[self.clock_source(cell)].append(cell)
+        for gate, flops in groups.items():
+            if gate in self.layout.places:
+                place = self.layout.places[gate]
+            else:
+                place = centroid([anchors[flop] for flop in flops])
+                anchors[gate] = place
+            for flop in flops:
+                anchors[flop] = place
+        for cell in added:
             self.places[cell] = anchors[cell]
+        self.sequential = [cell for cell in added]
 
         # cones of the changed and the new pins
         points = [(cell, pin) for cell, pin in changed]
@@ -795,7 +826,7 @@ class Eco:
         for _ in range(20):
             moved = {}
             for cell, anchor in self.places.items():
-                if cell in self.layout.places:
+                if cell in self.layout.places or cell in self.sequential:
                     continue
                 around = []
                 for net in cell_nets.get(cell, []):
@@ -870,6 +901,7 @@ class Eco:
             "set eco_db    [ord::get_db]",
             "set eco_touched {}",
             "set eco_new_cells {}",
+            "set eco_new_sequential {}",
             "proc eco_inst {name} {",
             "  set inst [$::eco_block findInst $name]",
             "  if {$inst eq \"NULL\"} { error \"eco: no instance $name\" }",
@@ -903,6 +935,8 @@ class Eco:
             lines.append(f"$inst setLocation {int(x)} {int(y)}")
             lines.append("$inst setPlacementStatus PLACED")
             lines.append("lappend eco_new_cells $inst")
+            if cell in self.sequential:
+                lines.append("lappend eco_new_sequential $inst")
         lines.append("\n# cone connections")
         for cell, pin, net in self.connections:
             lines.append(f"eco_connect {tcl_name(cell)} {tcl_name(pin)} {tcl_name(net)}")

@@ -197,3 +197,15 @@ ci-eco1-function: eco1-src
 ci-eco1-flow: eco1-except-check
 	@python3 scripts/check_slack.py final $(ECO_BUILD)/reports/final_timing.rpt signoff/pending
 	@$(MAKE) --no-print-directory equiv BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) EQUIV_NETLIST=$(ECO_FINAL).v
+
+# ----------------------------------------------------------------------------
+# Picture of the changed layout
+# ----------------------------------------------------------------------------
+
+.PHONY: eco1-picture
+
+eco1-picture: eco1-layout
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL).def PICTURE_ADDED=$(ECO_BUILD)/reports/eco_added.txt \
+	  PICTURE_PNG=$(ECO_FINAL).png $(OPENROAD) -exit -no_splash eco/picture.tcl > $(ECO_LOGS)/picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/picture.log; exit 1; }
+	@echo "eco1-picture: $(ECO_FINAL).png"

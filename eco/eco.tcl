@@ -140,11 +140,134 @@ proc lock_base {status} {
   }
 }
 
-# The placer moves only the new cells, from the centre of their connections
-# to short wires on their timed paths; it adds and sizes nothing here
+# New registers and gates are legalized where the edit script put them,
+# beside their clock gate, and held there. The placer then moves only the
+# new logic, from the centre of its connections to short wires on its timed
+# paths, and adds and sizes nothing.
 lock_base LOCKED
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Clock arrival of the new gates
+# ----------------------------------------------------------------------------
+
+# A new gate drives its flops with no tree below it, so it is hung on the
+# tree net, among those a few levels around its first one, that brings its
+# flops nearest the arrival of the release 1.0 flops on those nets
+proc tree_neighbours {net depth} {
+  set found [list $net]
+  set edge [list $net]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach current $edge {
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] ne "CLOCK" && ![string match clk* [$other_net getName]]} continue
+          if {[lsearch -exact $found $other_net] < 0} {
+            lappend found $other_net
+            lappend next $other_net
+          }
+        }
+      }
+    }
+    set edge $next
+  }
+  return $found
+}
+
+proc flop_clock_pins {net {skip {}}} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
+        && [regexp {^SDFH} [[$inst getMaster] getName]] && [lsearch -exact $skip [$inst getName]] < 0} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins {clock ""}} {
+  set values {}
+  dict for {name found} [register_arrivals $pins ss] {
+    if {$clock eq "" || $name eq $clock} { lappend values {*}[dict values $found] }
+  }
+  if {![llength $values]} { return "" }
+  return [mean_of $values]
+}
+
+proc clock_of {pins} {
+  return [lindex [dict keys [register_arrivals [lrange $pins 0 0] ss]] 0]
+}
+
+# Clock pins of release 1.0 flops within reach of a point
+proc nearby_clock_pins {x y reach} {
+  global block base_status
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+    if {![dict exists $base_status [$inst getName]]} continue
+    lassign [$inst getLocation] ix iy
+    if {abs($ix - $x) + abs($iy - $y) <= $reach} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+
+proc near {net x y reach} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] ix iy
+      return [expr {abs($ix - $x) + abs($iy - $y) <= $reach}]
+    }
+  }
+  return 0
+}
+
+set gate_report [open $reports_dir/eco_gates.txt w]
+foreach gate $eco_new_sequential {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set clock_iterm [$gate findITerm CLK]
+  set first [$clock_iterm getNet]
+  set own_pins [flop_clock_pins [[$gate findITerm GCLK] getNet]]
+  lassign [$gate getLocation] gate_x gate_y
+  set reach [expr {[$block getDbUnitsPerMicron] * 20}]
+  set candidates {}
+  foreach net [tree_neighbours $first 4] {
+    if {[near $net $gate_x $gate_y [expr {2 * $reach}]]} { lappend candidates $net }
+  }
+  estimate_parasitics -placement
+  set clock [clock_of $own_pins]
+  set target [mean_arrival [nearby_clock_pins $gate_x $gate_y $reach] $clock]
+  set best $first
+  set best_error ""
+  foreach net $candidates {
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    estimate_parasitics -placement
+    set arrival [mean_arrival $own_pins $clock]
+    if {$arrival eq "" || $target eq ""} continue
+    set error [expr {abs($arrival - $target)}]
+    if {$best_error eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $best
+  lappend eco_touched [$first getName] [$best getName]
+  puts $gate_report [format "%s %s target %s error %s" [$gate getName] [$best getName] $target $best_error]
+}
+close $gate_report
+
+foreach inst $eco_new_sequential { $inst setPlacementStatus LOCKED }
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density
 detailed_placement
+foreach inst $eco_new_sequential { $inst setPlacementStatus PLACED }
 check_placement
 
 # Nothing of release 1.0 changes size or place in the repairs. On global
@@ -242,6 +365,12 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 lock_base base
+
+set out [open $reports_dir/eco_added.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $base_status [$inst getName]]} { puts $out [$inst getName] }
+}
+close $out
 
 filler_placement $filler_masters
 add_global_connection -net $power_net  -pin_pattern "^${power_net}\$"  -power

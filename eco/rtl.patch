@@ -115,18 +115,33 @@ diff -ru a/rtl/csr_regs.sv b/rtl/csr_regs.sv
        for (int r = 0; r < 7; r++) begin
          for (int b = 0; b < 4; b++) begin
            if (write_strobe[b]) begin
-@@ -255,8 +263,10 @@
-     always_ff @(posedge register_clk[REG_TRIGGER]) begin
-       if (!rst_n) begin
-         trigger_q <= 1'b0;
-+        timeout_q <= 4'h0;
-       end else begin
-         trigger_q <= merged[REG_TRIGGER][0];
-+        timeout_q <= merged[REG_TRIGGER][11:8];
+@@ -260,6 +268,25 @@
        end
      end
  
-@@ -269,6 +279,7 @@
++    // The timeout field has a gate of its own on the TRIGGER load, so that
++    // the gate of the enable keeps the single flop it had in release 1.0.
++    logic timeout_clk;
++
++    clock_gate u_timeout_gate (
++      .clk       (cfg_clk),
++      .enable    (load[REG_TRIGGER]),
++      .scan_en   (scan_en),
++      .gated_clk (timeout_clk)
++    );
++
++    always_ff @(posedge timeout_clk) begin
++      if (!rst_n) begin
++        timeout_q <= 4'h0;
++      end else begin
++        timeout_q <= merged[REG_TRIGGER][11:8];
++      end
++    end
++
+     assign head_black_hg[h]       = black_hg_q;
+     assign head_black_lg[h]       = black_lg_q;
+     assign head_gain_hg[h]        = gain_hg_q;
+@@ -269,6 +296,7 @@
      assign head_ki[h]             = ki_q;
      assign head_line_period[h]    = line_period_q;
      assign head_trigger_enable[h] = trigger_q;
@@ -134,7 +149,7 @@ diff -ru a/rtl/csr_regs.sv b/rtl/csr_regs.sv
  
    end
  
-@@ -294,7 +305,7 @@
+@@ -294,7 +322,7 @@
      end else if (csr_araddr[11:5] == 7'h00) begin
        case (csr_araddr[4:2])
          REG_ID:         read_data = ID_VALUE;
@@ -143,7 +158,7 @@ diff -ru a/rtl/csr_regs.sv b/rtl/csr_regs.sv
          REG_CAL_COUNT:  read_data = {16'h0, count_cal_length};
          REG_PIX_COUNT:  read_data = {16'h0, count_pix_length};
          REG_TAG_COUNT:  read_data = {16'h0, count_tag_mismatch};
-@@ -303,5 +314,24 @@
+@@ -303,5 +331,24 @@
        endcase
      end
    end
