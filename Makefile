@@ -569,8 +569,9 @@ scan-shift-bad: $(LAYOUT_V) $(CELL_MODELS)
 # Power at idle and one beat in four
 # ----------------------------------------------------------------------------
 
+BENCH_ROOT ?=
 power_vars = $(sim_vars) PNR="$(PNR)" RESULTS=$(BUILD) TARGET_THREADS=$(TARGET_THREADS) \
-             POWER_SDC=$(SDC) POWER_SPEF=$(LAYOUT_SPEF)
+             POWER_SDC=$(SDC) POWER_SPEF=$(LAYOUT_SPEF) BENCH_ROOT=$(BENCH_ROOT)
 
 power-ratios: $(LAYOUT_V) $(CELL_MODELS)
 	@$(power_vars) scripts/power_ratios.sh $(LAYOUT_DB) $(LAYOUT_V) $(TARGETS)/power

@@ -172,7 +172,7 @@ eco1: eco1-views
 
 check-targets-eco1: eco1-layout
 	@$(MAKE) --no-print-directory check-targets BUILD=$(ECO_BUILD) NETLIST=$(ECO_NETLIST) \
-	  TARGETS=$(ECO_BUILD)/targets
+	  TARGETS=$(ECO_BUILD)/targets BENCH_ROOT=$(abspath $(ECO_SRC))
 
 endif
 
@@ -205,7 +205,7 @@ ci-eco1-flow: eco1-except-check
 .PHONY: eco1-picture
 
 eco1-picture: eco1-layout
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL).def PICTURE_ADDED=$(ECO_BUILD)/reports/eco_added.txt \
-	  PICTURE_PNG=$(ECO_FINAL).png $(OPENROAD) -exit -no_splash eco/picture.tcl > $(ECO_LOGS)/picture.log 2>&1 \
+	@$(PYTHON_EXE) eco/picture.py --def $(ECO_FINAL).def --lef $(LAYOUT_LEFS) \
+	  --added $(ECO_BUILD)/reports/eco_added.txt --out $(ECO_FINAL).png > $(ECO_LOGS)/picture.log 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/picture.log; exit 1; }
 	@echo "eco1-picture: $(ECO_FINAL).png"

@@ -28,8 +28,10 @@ work=$(cd "$work" && pwd)
 netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
 database=$(cd "$(dirname "$database")" && pwd)/$(basename "$database")
 models=$(cd "$(dirname "$CELL_MODELS")" && pwd)/$(basename "$CELL_MODELS")
-design=("$root/rtl/fayette_lin_pkg.sv" "$root/tb/fayette_lin_tb.sv" "$netlist"
-        "$root/tb/fakeram_256x64.sv" "${SIM_LIBRARY_FLAG:?}" "$models")
+# BENCH_ROOT holds the bench of a patched release, else the project's own
+bench=${BENCH_ROOT:-$root}
+design=("$bench/rtl/fayette_lin_pkg.sv" "$bench/tb/fayette_lin_tb.sv" "$netlist"
+        "$bench/tb/fakeram_256x64.sv" "${SIM_LIBRARY_FLAG:?}" "$models")
 
 # The bench reads its cases from the project's root
 cd "$root"
@@ -54,7 +56,7 @@ for run in workload quarter_load idle; do
   [ -n "$from_ns" ] && [ -n "$to_ns" ] || fail "the $run run printed no $figures"
 
   rm -f "$work/$run.vcd"
-  $SIM ${SIM_NETLIST_FLAGS:-} "${design[@]}" "$root/tests/power_window_tb.sv" "${SIM_TOP_FLAG:?}" power_window_tb \
+  $SIM ${SIM_NETLIST_FLAGS:-} "${design[@]}" "$bench/tests/power_window_tb.sv" "${SIM_TOP_FLAG:?}" power_window_tb \
     "+test=$run" "+vcd=$work/$run.vcd" "+from_ns=$from_ns" "+to_ns=$to_ns" > "$work/${run}_dump.log" 2>&1
   grep -q "^power_window: " "$work/${run}_dump.log" && [ -s "$work/$run.vcd" ] \
     || { tail -n 10 "$work/${run}_dump.log"; fail "no dump of the $run run"; }
