@@ -152,34 +152,42 @@ except = [
   "u_csr_regs.g_head[0].timeout_q[1]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[0].timeout_q[2]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[0].timeout_q[3]$_SDFFE_PP0P_",
+  "u_csr_regs.g_head[0].u_timeout_gate.u_icg",
   "u_csr_regs.g_head[1].timeout_q[0]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[1].timeout_q[1]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[1].timeout_q[2]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[1].timeout_q[3]$_SDFFE_PP0P_",
+  "u_csr_regs.g_head[1].u_timeout_gate.u_icg",
   "u_csr_regs.g_head[2].timeout_q[0]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[2].timeout_q[1]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[2].timeout_q[2]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[2].timeout_q[3]$_SDFFE_PP0P_",
+  "u_csr_regs.g_head[2].u_timeout_gate.u_icg",
   "u_csr_regs.g_head[3].timeout_q[0]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[3].timeout_q[1]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[3].timeout_q[2]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[3].timeout_q[3]$_SDFFE_PP0P_",
+  "u_csr_regs.g_head[3].u_timeout_gate.u_icg",
   "u_csr_regs.g_head[4].timeout_q[0]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[4].timeout_q[1]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[4].timeout_q[2]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[4].timeout_q[3]$_SDFFE_PP0P_",
+  "u_csr_regs.g_head[4].u_timeout_gate.u_icg",
   "u_csr_regs.g_head[5].timeout_q[0]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[5].timeout_q[1]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[5].timeout_q[2]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[5].timeout_q[3]$_SDFFE_PP0P_",
+  "u_csr_regs.g_head[5].u_timeout_gate.u_icg",
   "u_csr_regs.g_head[6].timeout_q[0]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[6].timeout_q[1]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[6].timeout_q[2]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[6].timeout_q[3]$_SDFFE_PP0P_",
+  "u_csr_regs.g_head[6].u_timeout_gate.u_icg",
   "u_csr_regs.g_head[7].timeout_q[0]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[7].timeout_q[1]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[7].timeout_q[2]$_SDFFE_PP0P_",
   "u_csr_regs.g_head[7].timeout_q[3]$_SDFFE_PP0P_",
+  "u_csr_regs.g_head[7].u_timeout_gate.u_icg",
   "u_csr_regs.status_clear[4]$_SDFF_PP0_",
   "u_sheet_align.g_count[0].count_q[0]$_DFF_P_",
   "u_sheet_align.g_count[0].count_q[1]$_DFF_P_",
