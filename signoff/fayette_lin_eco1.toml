@@ -255,9 +255,10 @@ except = [
 # ECO targets
 # ----------------------------------------------------------------------------
 
-# Set from the netlist comparison of the patch (517 cells to copy or add, 63
+# Set from the netlist comparison of the patch (519 cells to copy or add, 63
 # to sweep) before the release run, with room for the buffers of the timing
-# repair and for neighbouring wires that the router moves (run eco-02)
+# repair and for neighbouring wires that the router moves. Trial eco1-06 gave
+# 578 cells added, 63 removed, none moved and 1,238 nets rerouted.
 [[goal]]
 figure = "cells_added"
 max    = 650
