@@ -384,7 +384,48 @@ the following.
 * The drivers and loads of the constraints, since the models are written
   without `set_driving_cell` and read the real slew and load at the top level.
 
-12. Open items
+12. Release 1.1
+===============
+
+Release 1.1 adds a timeout to the galvo position of each head (fayette_lin
+block specification, section 17, and interface specification, section 6).
+It was made as a functional ECO on release 1.0's routed layout, and the
+tables of this datasheet come from the layout of that ECO. The register map
+changes as listed below.
+
+===========================  =====================================================
+Register                     Change in release 1.1
+===========================  =====================================================
+ID (0x000)                   reads 0x464C0101
+STATUS (0x004)               bit 4 galvo_timeout, RW1C like bits 3:0
+GALVO_TIMEOUT_COUNT (0x018)  new, [15:0] timeout events, saturating at 0xFFFF
+TRIGGER (+0x18 of head h)    [11:8] timeout T, RW, reset 0 by cfg_rst_n
+===========================  =====================================================
+
+The ports, pins, pin order and outline are those of release 1.0, and every
+release 1.0 cell stands where it stood. Release 1.0 has no spare cells, so
+the ECO uses all layers: the base layers change where the new cells and
+repair buffers stand, and the wires of every net whose pins changed are
+routed again, with some neighbouring wires that the router moved. The views
+change as follows.
+
+===========  =====================================================================
+View         Change against release 1.0
+===========  =====================================================================
+GDS          new cells and wires in the west end, fill moved around them
+LEF          unchanged: same pins, same blockages
+Netlist      new registers, gates and logic; swept release 1.0 gates gone
+SPEF         extracted again from the changed layout
+Liberty      same pins and arcs, with the delays of the changed layout
+SDC          same constraints; the register that serves as the reference pin of
+             the port delays may be another one at the mean clock arrival
+===========  =====================================================================
+
+The views of release 1.1 are made by `make eco1` in the ECO's build folder
+(``build/eco1``), under the same names as those of section 9. `make views`
+still makes release 1.0's views from its own layout.
+
+13. Open items
 ==============
 
 * Hold inside the block meets by +4.8 ps at sign-off. A top level that times
