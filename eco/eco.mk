@@ -184,7 +184,7 @@ ECO_CI_FUNCTION ?= lock,design,bench,mutants
 
 .PHONY: ci-eco1 ci-eco1-model ci-eco1-function ci-eco1-flow
 
-ci-eco1: ci-eco1-model ci-eco1-function ci-eco1-flow
+ci-eco1: ci-eco1-model eco1-unit ci-eco1-function ci-eco1-flow
 
 ci-eco1-model: eco1-src
 	@python3 $(ECO_SRC)/model/test_model.py
@@ -209,3 +209,17 @@ eco1-picture: eco1-layout
 	  --added $(ECO_BUILD)/reports/eco_added.txt --out $(ECO_FINAL).png > $(ECO_LOGS)/picture.log 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/picture.log; exit 1; }
 	@echo "eco1-picture: $(ECO_FINAL).png"
+
+# ----------------------------------------------------------------------------
+# Status counters alone, to their saturation
+# ----------------------------------------------------------------------------
+
+.PHONY: eco1-unit
+
+eco1-unit: eco1-src
+	@mkdir -p $(ECO_LOGS)
+	@$(SIM) $(SIM_RTL_FLAGS) $(ECO_SRC)/rtl/status_counters.sv $(ECO_SRC)/tests/status_counters_tb.sv \
+	  $(SIM_TOP_FLAG) status_counters_tb > $(ECO_LOGS)/status_counters_tb.log 2>&1; status=$$?; \
+	  grep "^status_counters_tb:" $(ECO_LOGS)/status_counters_tb.log; \
+	  [ $$status -eq 0 ] && grep -q "^status_counters_tb: PASS" $(ECO_LOGS)/status_counters_tb.log \
+	  || { tail -n 5 $(ECO_LOGS)/status_counters_tb.log; echo "eco1-unit: failed"; exit 1; }
