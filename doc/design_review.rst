@@ -276,7 +276,7 @@ that covers it.
      - medium
      - The event is registered in the sheet alignment, and STATUS bit 4 and
        the counter act at edge m+3.
-     - slack check; bench timeout tests (event edge)
+     - slack check; errors (STATUS clear from -2 to +2 edges of an event)
    * - 24
      - "With every field at zero the block behaves as release 1.0" was false
        after a timeout, since a cleared valid bit stays clear when T is set
@@ -284,46 +284,47 @@ that covers it.
      - medium
      - The claim holds from core_rst_n with T kept at zero, and the orders
        table states that a cleared bit stays clear until the next sample.
-     - bench timeout tests (T = 0 after a timeout, cfg_rst_n)
+     - alignment (orders of section 17.4), resets (cfg_rst_n in a row)
    * - 25
      - With T = 1 and one sample per row, every row timed the head out, since
        the row in which the sample arrives counts.
      - medium
      - The specification states the count, the T = 1 outcome and that T of 2
        or more must be used with one sample per row.
-     - bench timeout tests (T = 1 and T = 2 with mid-row samples)
+     - alignment (timeout case, T = 1 and T = 2 with mid-row samples)
    * - 26
      - "At least T" departs from "the row that brings the count to T"
        without saying so.
      - low
      - The choice and its reason (a write at or below the count acts at the
        next row) are recorded in section 17.3.
-     - bench timeout tests (T written after 17 rows without a sample)
+     - alignment (T = 15 written after 17 rows without a sample; T below,
+       at and above the count)
    * - 27
      - LINE_STATUS bit 31 around a timeout was not specified, so a model
        could not predict a read at the edges of the event.
      - medium
      - Section 17.3 and the interface specification, section 6.2, give the
        read at each cfg edge.
-     - bench timeout tests (LINE_STATUS reads)
+     - alignment (LINE_STATUS read at edges m+1 to m+4)
    * - 28
      - The interface specification had no release 1.1 content.
      - medium
      - Interface specification section 6: registers, event edges, orders and
        resets.
-     - the timeout tests, written against it
+     - alignment, errors, resets and csr, written against it
    * - 29
      - The counter's saturation at 0xFFFF needs about 17 million cycles,
        beyond the bench's 40 s.
      - medium
      - A bench of the status counters alone saturates every counter.
-     - status counters bench
+     - eco1-unit (status counters bench, in CI)
    * - 30
      - The row-count gate's enable was not named, and the sample gate's
        port enable would open it one edge early.
      - low
      - Section 17.5 names the enable terms and their edges.
-     - bench timeout tests (one sample after five rows with T = 6)
+     - alignment (random sweep of 64 rows; sample at m+1 against a row)
    * - 31
      - The held period was called "P0 - C", which ignores the clamp; one
        scan chain would grow by 50 flops; the ECO's sign-off figures had no

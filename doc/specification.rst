@@ -695,7 +695,8 @@ numbered as in section 9.2, where the row ends at edge m.
 * A pixel row of 256 beats with tag (h, r) that ends at edge m adds one to
   the count at edge m+2, saturating at 15. These are exactly the rows that
   would update the loop (section 9.2), whether or not an update is made.
-  Rows of other lengths are not counted.
+  A row ended by its 256th beat without TLAST is counted too, since it
+  updates the loop. Rows of other lengths are not counted.
 * With T the timeout field of head h as it stands before edge m+2, the row
   times the head out if T is not zero and its new count is at least T.
   The head's valid bit is then cleared at edge m+2.
@@ -722,7 +723,8 @@ whatever is written to T.
 LINE_STATUS bit 31 reads the valid bit together with a sample in the galvo
 pin register, as in release 1.0. After a timeout at edge m+2 with no sample
 accepted at edge m+2, a read at a cfg edge after m+2 returns 0, and a read
-at a cfg edge up to m+2 returns 1.
+at a cfg edge up to m+2 returns 1. With a sample accepted at edge m+2 the
+bit reads 1 throughout.
 
 17.4 Orders
 -----------
@@ -745,7 +747,8 @@ count                                          count is at least T. The count it
 write of T = 0                                 no later row times the head out. The count runs on, and a
                                                valid bit already cleared stays clear until the next sample
 write of T and a row counted at edge m+2       the row uses T as it stands before edge m+2, so a write that
-                                               commits at edge m+1 or earlier is used
+                                               commits at edge m+1 or earlier is used (writes commit at
+                                               cfg edges, so m+1 is one only when m is odd)
 trigger enable low                             the count and the timeout do not depend on the enable. I
                                                and C are zero while it is low (section 9.3), and the loop
                                                updates after the enable rises only once the bit is set
