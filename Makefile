@@ -271,7 +271,7 @@ SIGNOFF       ?= signoff
 SIGNOFF_CFG   := signoff/fayette_lin.toml
 SIGNOFF_JOBS  ?= 8
 CI_OUT        := build/ci
-CI_FUNCTION   ?= lock,design,bench,coverage,mutants
+CI_FUNCTION   ?= lock,design,bench
 
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-layout ci-slack check-slack-bad
 
@@ -290,6 +290,8 @@ ci-model:
 	done
 	@echo "ci-model: committed cases equal the generator's"
 
+# Coverage and mutants run on release 1.1's RTL (ci-eco1-function), which
+# holds release 1.0's unchanged; release 1.0's own run in make signoff-1.0
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 

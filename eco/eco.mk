@@ -180,7 +180,7 @@ endif
 # Continuous integration of the ECO
 # ----------------------------------------------------------------------------
 
-ECO_CI_FUNCTION ?= lock,design,bench,mutants
+ECO_CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-eco1 ci-eco1-model ci-eco1-function ci-eco1-flow
 

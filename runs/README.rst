@@ -237,6 +237,66 @@ in this folder, named after the run.
      - 0 (deck)
      - -
      - full-06.rst
+   * - eco1-01
+     - before c661132
+     - ECO of release 1.1
+     - -405.3
+     - -
+     - -39.3
+     - -
+     - 0
+     - -
+     - eco1-01.rst
+   * - eco1-02
+     - before c661132
+     - ECO of release 1.1
+     - +10.4
+     - 0
+     - -3.7
+     - -
+     - 0
+     - -
+     - eco1-01.rst
+   * - eco1-03
+     - c661132
+     - ECO of release 1.1
+     - +10.4
+     - 0
+     - +8.0
+     - -
+     - 0
+     - -
+     - eco1-01.rst
+   * - eco1-04
+     - before 4b4c75b
+     - ECO of release 1.1
+     - +10.8
+     - 0
+     - +8.1
+     - -
+     - 0
+     - -
+     - eco1-01.rst
+   * - eco1-05
+     - 4b4c75b
+     - ECO of release 1.1
+     - +10.8
+     - 0
+     - +8.1
+     - -
+     - 0
+     - -
+     - eco1-01.rst
+   * - eco1-06
+     - d25f5d7
+     - ECO of release 1.1
+     - +10.8
+     - 0
+     - +8.1
+     - -
+     - 0
+     - -
+     - eco1-01.rst
 
 WNS and hold are the flow's own reports for layout runs and sign-off's
 figures (worst over both modes and corners) for sign-off runs. Area is the

@@ -18,3 +18,22 @@ fayette_lin,setup_slack_ns,0.01452
 fayette_lin,synth_cells,47880
 fayette_lin,timed_endpoints,72565
 fayette_lin,wire_length_um,341298
+fayette_lin_eco1,bench_cycles,7266
+fayette_lin_eco1,bench_idle_from_ns,426.123
+fayette_lin_eco1,bench_idle_to_ns,4660.91
+fayette_lin_eco1,bench_latency_cycles,17
+fayette_lin_eco1,bench_pixels_per_cycle,8
+fayette_lin_eco1,bench_steady_from_ns,819.363
+fayette_lin_eco1,bench_steady_to_ns,4810.75
+fayette_lin_eco1,cell_area_um2,9384.75
+fayette_lin_eco1,core_area_um2,27440.6
+fayette_lin_eco1,die_area_um2,29518.9
+fayette_lin_eco1,excepted_endpoints,0
+fayette_lin_eco1,exceptions,1
+fayette_lin_eco1,hold_slack_ns,0.004766
+fayette_lin_eco1,period_ns,0.678
+fayette_lin_eco1,power_mw,72.7623
+fayette_lin_eco1,setup_slack_ns,0.014265
+fayette_lin_eco1,synth_cells,48110
+fayette_lin_eco1,timed_endpoints,73033
+fayette_lin_eco1,wire_length_um,348252
