@@ -297,6 +297,26 @@ in this folder, named after the run.
      - 0
      - -
      - eco1-01.rst
+   * - full-07
+     - a27335d (clean clone)
+     - record sign-off of release 1.1 (eco1-06)
+     - +14.27
+     - 0
+     - +4.77
+     - -
+     - 0 (deck)
+     - -
+     - full-07.rst
+   * - full-08
+     - fa7b4f1 (clean clone)
+     - release sign-off of release 1.1 (eco1-06)
+     - +14.27
+     - 0
+     - +4.77
+     - -
+     - 0 (deck)
+     - -
+     - full-08.rst
 
 WNS and hold are the flow's own reports for layout runs and sign-off's
 figures (worst over both modes and corners) for sign-off runs. Area is the
@@ -306,4 +326,6 @@ gcell edges over the adjusted capacity (all with free physical tracks), and
 DRC the router's markers or sign-off's deck. The project's own target
 scripts ran as tg-01 on route-02, tg-02 on route-03 (idle power failed) and
 tg-03 on route-04, tg-04 on route-06 and tg-05 on route-07; their figures
-are in the records of those layouts.
+are in the records of those layouts. The eco1 runs are trials of the release
+1.1 ECO stage on release 1.0's layout, with slacks on the router's
+extraction; tg-06 and tg-07 ran on the ECO's layout in full-07 and full-08.
