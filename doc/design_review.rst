@@ -231,7 +231,7 @@ that covers it.
        release 1.0 cells that the sweep removed and the added registers and
        gates, written from the ECO's own logs by a script, and a check fails
        when the committed list differs.
-     - eco1-except-check (CI); frozen check of the ECO's sign-off
+     - eco1-except-check (CI); frozen check of the ECO's sign-off (full-08)
    * - 19
      - Cells moved and nets rerouted were to be fixed from the netlist
        comparison, but the router also moves neighbouring wires and repair
@@ -241,7 +241,7 @@ that covers it.
      - The claim is dropped. Goals are set from the comparison with room
        for repair buffers and moved wires, and stated in the ECO's sign-off
        configuration.
-     - goals check of the ECO's sign-off
+     - goals check of the ECO's sign-off (full-08)
    * - 20
      - One new gate for all 32 row-count flops would drive them with an
        ICGx1 and no tree, which broke the clock slew limit on an earlier
@@ -249,7 +249,7 @@ that covers it.
      - high
      - One gate for each head, four flops each, enabled by that head's
        finished row, sample or reset (specification, section 17.5).
-     - clocks and electrical checks of the ECO's sign-off
+     - clocks and electrical checks of the ECO's sign-off (full-08)
    * - 21
      - Repair limited to the changed paths misses release 1.0 registers
        whose clock arrival moves when new sinks join their clock nets, with
@@ -259,7 +259,7 @@ that covers it.
        release 1.0 cells held in size and place. Trial eco1-02 showed it: a
        TRIGGER register's scan input missed hold by 3.7 ps once its gate had
        four more sinks.
-     - slack check of the ECO's sign-off; run record eco1-01
+     - slack check of the ECO's sign-off (full-08); run record eco1-01
    * - 22
      - Copying the read data cones would rebuild about 1,430 cells of the
        read multiplexer on the block's tightest port path (84 ps at SS).
@@ -268,7 +268,7 @@ that covers it.
        the release 1.0 multiplexer, and the cone copy stops at every net
        that the database already holds with the same function, proved by a
        SAT miter. The read data change took a few dozen cells.
-     - ECO netlist comparison summary; slack check of the ECO's sign-off
+     - ECO netlist comparison summary; slack check of the ECO's sign-off (full-08)
    * - 23
      - An unregistered timeout event ran from the row controller across the
        west end into the status counters on a cfg-to-core path of one core
