@@ -342,12 +342,12 @@ ci-early: place
 
 # Hold may still miss after detailed routing: the eco stage repairs it
 ci-slack: final
-	@python3 scripts/check_slack.py place $(BUILD)/reports/place_timing.rpt signoff/pending
-	@python3 scripts/check_slack.py final $(BUILD)/reports/final_timing.rpt signoff/pending
+	@python3 scripts/check_slack.py place $(BUILD)/reports/place_timing.rpt tb/pending
+	@python3 scripts/check_slack.py final $(BUILD)/reports/final_timing.rpt tb/pending
 
 # The slack check must fail on a report with a negative setup slack
 check-slack-bad:
-	@if python3 scripts/check_slack.py place tests/cases/slack_negative/place_timing.rpt signoff/pending; then \
+	@if python3 scripts/check_slack.py place tests/cases/slack_negative/place_timing.rpt tb/pending; then \
 	  echo "check-slack-bad: a negative slack passed"; exit 1; fi
 	@echo "check-slack-bad: the negative slack was caught"
 

@@ -195,7 +195,7 @@ ci-eco1-function: eco1-src
 # The changed layout, its except list and slack, and its netlist proved
 # equal to the patched RTL
 ci-eco1-flow: eco1-except-check
-	@python3 scripts/check_slack.py final $(ECO_BUILD)/reports/final_timing.rpt signoff/pending
+	@python3 scripts/check_slack.py final $(ECO_BUILD)/reports/final_timing.rpt tb/pending
 	@$(MAKE) --no-print-directory equiv BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) EQUIV_NETLIST=$(ECO_FINAL).v
 
 # ----------------------------------------------------------------------------
