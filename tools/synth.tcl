@@ -37,8 +37,9 @@ foreach vt [lrange $vts 1 end] {
 set_dont_use $barred
 
 # Leaky twins cost more, so that SLVT stays well under its share. The late
-# derate adds 5% to the constraints' own, as room for placement and the tree.
-set_layout_estimate -figures {leak_price 0.1 derate 0.05}
+# derate adds to the constraints' own, as room for placement and the tree
+# (SYNTH_FIGURES: leak_price 0.1 derate 0.05 unless given).
+set_layout_estimate -figures $env(SYNTH_FIGURES)
 
 # ----------------------------------------------------------------------------
 # Design
