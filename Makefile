@@ -45,15 +45,16 @@ define run_stage
 	  || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 endef
 
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
+FLOW_DIR    ?= flow
+FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl
-PDN_INPUTS       := $(BUILD)/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl
-PLACE_INPUTS     := $(BUILD)/pdn.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl
+PDN_INPUTS       := $(BUILD)/floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/pdn.tcl
+PLACE_INPUTS     := $(BUILD)/pdn.odb $(SDC_FILES) $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl
 
 $(SDC):
 	@echo "no constraints at $(SDC)"; exit 1
@@ -68,13 +69,13 @@ $(STAMPS)/place.md5: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS),$(SDC))
 
 $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(STAMPS)/floorplan.md5
-	$(call run_stage,flow/floorplan.tcl,floorplan)
+	$(call run_stage,$(FLOW_DIR)/floorplan.tcl,floorplan)
 
 $(BUILD)/pdn.odb $(BUILD)/pdn.def &: $(STAMPS)/pdn.md5
-	$(call run_stage,flow/pdn.tcl,pdn)
+	$(call run_stage,$(FLOW_DIR)/pdn.tcl,pdn)
 
 $(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/placed.v $(BUILD)/scan_chains.txt &: $(STAMPS)/place.md5
-	$(call run_stage,flow/place.tcl,place)
+	$(call run_stage,$(FLOW_DIR)/place.tcl,place)
 
 floorplan: $(BUILD)/floorplan.odb
 pdn:       $(BUILD)/pdn.odb
@@ -87,11 +88,11 @@ place:     $(BUILD)/placed.odb
 # Options that only the place-and-route tool has (PNR_HOOKS, from the tool layer)
 export PNR_HOOKS
 
-LATE_COMMON  := $(FLOW_COMMON) flow/stage_common.tcl $(PNR_HOOKS)
-CTS_INPUTS   := $(BUILD)/placed.odb $(SDC_FILES) $(LATE_COMMON) flow/cts.tcl
-ROUTE_INPUTS := $(BUILD)/cts.odb $(SDC_FILES) $(LATE_COMMON) flow/route.tcl
-ECO_INPUTS   := $(BUILD)/routed.odb $(SDC_FILES) $(LATE_COMMON) flow/eco.tcl
-FINAL_INPUTS := $(BUILD)/eco.odb $(SDC_FILES) $(LATE_COMMON) flow/final.tcl
+LATE_COMMON  := $(FLOW_COMMON) $(FLOW_DIR)/stage_common.tcl $(PNR_HOOKS)
+CTS_INPUTS   := $(BUILD)/placed.odb $(SDC_FILES) $(LATE_COMMON) $(FLOW_DIR)/cts.tcl
+ROUTE_INPUTS := $(BUILD)/cts.odb $(SDC_FILES) $(LATE_COMMON) $(FLOW_DIR)/route.tcl
+ECO_INPUTS   := $(BUILD)/routed.odb $(SDC_FILES) $(LATE_COMMON) $(FLOW_DIR)/eco.tcl
+FINAL_INPUTS := $(BUILD)/eco.odb $(SDC_FILES) $(LATE_COMMON) $(FLOW_DIR)/final.tcl
 
 FINAL := $(BUILD)/final/$(TOP)
 
@@ -108,21 +109,21 @@ $(STAMPS)/final.md5: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS),$(SDC) $(PNR))
 
 $(BUILD)/cts.odb $(BUILD)/cts.def &: $(STAMPS)/cts.md5
-	$(call run_stage,flow/cts.tcl,cts)
+	$(call run_stage,$(FLOW_DIR)/cts.tcl,cts)
 
 # grt stops after repair on global routes, where changes are judged
 $(BUILD)/grt.odb: private export GLOBAL_ONLY := 1
 $(BUILD)/grt.odb: $(STAMPS)/route.md5
-	$(call run_stage,flow/route.tcl,grt)
+	$(call run_stage,$(FLOW_DIR)/route.tcl,grt)
 
 $(BUILD)/routed.odb $(BUILD)/routed.def &: $(STAMPS)/route.md5
-	$(call run_stage,flow/route.tcl,route)
+	$(call run_stage,$(FLOW_DIR)/route.tcl,route)
 
 $(BUILD)/eco.odb $(BUILD)/eco.def &: $(STAMPS)/eco.md5
-	$(call run_stage,flow/eco.tcl,eco)
+	$(call run_stage,$(FLOW_DIR)/eco.tcl,eco)
 
 $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef &: $(STAMPS)/final.md5
-	$(call run_stage,flow/final.tcl,final)
+	$(call run_stage,$(FLOW_DIR)/final.tcl,final)
 
 cts:   $(BUILD)/cts.odb
 grt:   $(BUILD)/grt.odb
@@ -170,7 +171,7 @@ $(VIEW_SDC): $(SDC_FILES)
 	@mkdir -p $(@D)
 	@for file in $(SDC_FILES); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 
-VIEW_INPUTS := $(FINAL).odb $(FINAL).spef $(SDC_FILES) $(SHIFT_SDC) $(FLOW_COMMON) flow/views.tcl
+VIEW_INPUTS := $(FINAL).odb $(FINAL).spef $(SDC_FILES) $(SHIFT_SDC) $(FLOW_COMMON) $(FLOW_DIR)/views.tcl
 
 $(STAMPS)/views.md5: $(VIEW_INPUTS) FORCE
 	$(call stamp,$(VIEW_INPUTS),$(SDC) $(PNR))
@@ -179,7 +180,7 @@ define run_view
 	@mkdir -p $(LOGS)
 	@echo "$(2): log in $(LOGS)/$(2).log"
 	@RESULTS=$(BUILD) SDC=$(SDC) $(1) \
-	  $(PNR) -exit -no_splash flow/views.tcl > $(LOGS)/$(2).log 2>&1 \
+	  $(PNR) -exit -no_splash $(FLOW_DIR)/views.tcl > $(LOGS)/$(2).log 2>&1 \
 	  || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 endef
 
@@ -439,7 +440,9 @@ $(LAYOUT_V): $(TARGET_STAMPS)/layout_v.md5
 # Clock tree
 # ----------------------------------------------------------------------------
 
-clock_vars = CLOCK_DB=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=$(SDC) CLOCK_SDC_FILES="$(SDC_FILES)" CLOCK_SPEF=$(3)
+CLOCK_PORT_SPREAD ?= 34.0
+clock_vars = CLOCK_DB=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=$(SDC) CLOCK_SDC_FILES="$(SDC_FILES)" CLOCK_SPEF=$(3) \
+             CLOCK_PORT_SPREAD=$(CLOCK_PORT_SPREAD)
 
 clock-report:
 	@test -n "$(LAYOUT_DB)" || { echo "clock-report: no layout database in $(BUILD)"; exit 1; }
@@ -571,9 +574,10 @@ scan-shift-bad: $(LAYOUT_V) $(CELL_MODELS)
 # Power at idle and one beat in four
 # ----------------------------------------------------------------------------
 
-BENCH_ROOT ?=
+BENCH_ROOT       ?=
+POWER_BENCH_ARGS ?=
 power_vars = $(sim_vars) PNR="$(PNR)" RESULTS=$(BUILD) TARGET_THREADS=$(TARGET_THREADS) \
-             POWER_SDC=$(SDC) POWER_SPEF=$(LAYOUT_SPEF) BENCH_ROOT=$(BENCH_ROOT)
+             POWER_SDC=$(SDC) POWER_SPEF=$(LAYOUT_SPEF) BENCH_ROOT=$(BENCH_ROOT) POWER_BENCH_ARGS="$(POWER_BENCH_ARGS)"
 
 power-ratios: $(LAYOUT_V) $(CELL_MODELS)
 	@$(power_vars) scripts/power_ratios.sh $(LAYOUT_DB) $(LAYOUT_V) $(TARGETS)/power
@@ -625,5 +629,6 @@ integration-tables:
 # ----------------------------------------------------------------------------
 
 include eco/eco.mk
+include grade/grade.mk
 
 FORCE:

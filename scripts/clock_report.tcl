@@ -8,7 +8,8 @@ set threads [expr {[info exists ::env(TARGET_THREADS)] ? $::env(TARGET_THREADS) 
 
 set skew_limit       60.0
 set insertion_limits {core_clk 380.0 cfg_clk 450.0}
-set port_spread      34.0
+# 5% of the core_clk period from the mean, 34 ps at 678 ps
+set port_spread      [expr {[info exists ::env(CLOCK_PORT_SPREAD)] ? $::env(CLOCK_PORT_SPREAD) : 34.0}]
 
 set failures 0
 proc miss {text} {

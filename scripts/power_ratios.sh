@@ -28,7 +28,8 @@ work=$(cd "$work" && pwd)
 netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
 database=$(cd "$(dirname "$database")" && pwd)/$(basename "$database")
 models=$(cd "$(dirname "$CELL_MODELS")" && pwd)/$(basename "$CELL_MODELS")
-# BENCH_ROOT holds the bench of a patched release, else the project's own
+# BENCH_ROOT holds the bench of a patched release, else the project's own.
+# POWER_BENCH_ARGS may set the bench's clock period (+period_ns=...).
 bench=${BENCH_ROOT:-$root}
 design=("$bench/rtl/fayette_lin_pkg.sv" "$bench/tb/fayette_lin_tb.sv" "$netlist"
         "$bench/tb/fakeram_256x64.sv" "${SIM_LIBRARY_FLAG:?}" "$models")
@@ -45,7 +46,7 @@ for run in workload quarter_load idle; do
     *)    figures="steady_from_ns steady_to_ns" ;;
   esac
 
-  $SIM ${SIM_NETLIST_FLAGS:-} "${design[@]}" "${SIM_TOP_FLAG:?}" fayette_lin_tb "+test=$run" > "$work/$run.log" 2>&1
+  $SIM ${SIM_NETLIST_FLAGS:-} "${design[@]}" "${SIM_TOP_FLAG:?}" fayette_lin_tb "+test=$run" ${POWER_BENCH_ARGS:-} > "$work/$run.log" 2>&1
   status=$?
   if [ $status -ne 0 ] || [ "$(tail -n 1 "$work/$run.log")" != "BENCH PASS" ]; then
     tail -n 10 "$work/$run.log"
@@ -57,7 +58,7 @@ for run in workload quarter_load idle; do
 
   rm -f "$work/$run.vcd"
   $SIM ${SIM_NETLIST_FLAGS:-} "${design[@]}" "$bench/tests/power_window_tb.sv" "${SIM_TOP_FLAG:?}" power_window_tb \
-    "+test=$run" "+vcd=$work/$run.vcd" "+from_ns=$from_ns" "+to_ns=$to_ns" > "$work/${run}_dump.log" 2>&1
+    "+test=$run" ${POWER_BENCH_ARGS:-} "+vcd=$work/$run.vcd" "+from_ns=$from_ns" "+to_ns=$to_ns" > "$work/${run}_dump.log" 2>&1
   grep -q "^power_window: " "$work/${run}_dump.log" && [ -s "$work/$run.vcd" ] \
     || { tail -n 10 "$work/${run}_dump.log"; fail "no dump of the $run run"; }
   echo "power_ratios: $run window $from_ns to $to_ns ns, $(du -h "$work/$run.vcd" | cut -f1) of dump"

@@ -1,0 +1,76 @@
+# ============================================================================
+# eco.tcl    last timing repair on the routed layout
+# ============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/libraries.tcl
+source $flow_dir/stage_common.tcl
+
+read_db $results_dir/routed.odb
+load_parasitics_model
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set reports_dir $results_dir/reports
+file mkdir $reports_dir
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results_dir/eco_in.spef
+foreach scene $timing_scenes {
+  read_spef -corner $scene $results_dir/eco_in.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+set setup_before [sta::worst_slack -max]
+set hold_before  [sta::worst_slack -min]
+puts [format "eco: routed layout, setup %.2f ps, hold %.2f ps" $setup_before $hold_before]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Sign-off's extraction reads hold at the SRAM data pins several ps below
+# this one, so the SRAM clock pins carry more hold uncertainty in the repair
+set sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend sram_clock_pins [get_pins [$inst getName]/$sram_clock_pin]
+  }
+}
+set_clock_uncertainty -hold $eco_sram_hold_uncertainty $sram_clock_pins
+
+# Fillers are taken out so that new cells find sites, and put back after
+if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
+  if {[info procs tool_routed_repair] eq ""} {
+    error "eco: the place-and-route tool has no repair of a routed layout in its hooks"
+  }
+  remove_fillers
+  tool_routed_repair $eco_setup_margin $eco_hold_margin
+  filler_placement $filler_masters
+  add_global_connection -net $power_net  -pin_pattern "^${power_net}\$"  -power
+  add_global_connection -net $ground_net -pin_pattern "^${ground_net}\$" -ground
+  global_connect
+  check_placement
+} else {
+  puts "eco: margins met, nothing repaired"
+}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+write_db  $results_dir/eco.odb
+write_def $results_dir/eco.def
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results_dir/eco.spef
+foreach scene $timing_scenes {
+  read_spef -corner $scene $results_dir/eco.spef
+}
+read_sdc $::env(SDC)
+report_stage eco "extracted parasitics"

@@ -1,0 +1,198 @@
+# ============================================================================
+# stage_common.tcl    repairs and reports shared by the late stages
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Options of the place-and-route tool alone
+# ----------------------------------------------------------------------------
+
+set tool_cts_options  {}
+set tool_hold_options {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Functional paths get the full margin and shift paths from QN to SI a
+# smaller one. The SE pins and the buffer tree of scan_en are timed only
+# while scan_en is freed from its case analysis.
+# The kit's delay cells are barred with the other fractional drives, but hold
+# repair may use them: one delay cell replaces a chain of buffers, and the
+# chains on the input buses switch with every data change, even at idle.
+proc repair_hold {margin scan_margin} {
+  global scan_enable_port hold_delay_cells tool_hold_options
+  unset_dont_use $hold_delay_cells
+  set scan_inputs [get_pins -hierarchical */SI]
+  set_false_path -hold -to $scan_inputs
+  repair_timing -hold -hold_margin $margin {*}$tool_hold_options
+  unset_path_exceptions -hold -to $scan_inputs
+
+  unset_case_analysis [get_ports $scan_enable_port]
+  repair_timing -hold -hold_margin $scan_margin {*}$tool_hold_options
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  set_dont_use $hold_delay_cells
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrivals at register clock pins
+# ----------------------------------------------------------------------------
+
+# {clock {pin mid}} at one scene, mid being halfway between the early and the
+# late arrival of the rising edge, as sign-off takes it
+proc register_arrivals {pins scene} {
+  set found [dict create]
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+      dict set found $clock [get_full_name $pin] [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $found
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Rising-edge registers that the timer counts as the tree's sinks
+proc tree_sinks {} {
+  set sinks {}
+  foreach pin [all_registers -edge_triggered -rise_clock [all_clocks] -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+# Registers that an input port reaches or that reach an output port
+proc port_registers {} {
+  set registers [dict create]
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
+    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  return $registers
+}
+
+proc report_clock_arrivals {file} {
+  global timing_scenes
+  set sinks     [tree_sinks]
+  set on_ports  [port_registers]
+  set out [open $file a]
+  puts $out "\nclock      scene   sinks    mean     min     max  spread  port regs  worst off mean"
+  close $out
+  foreach scene $timing_scenes {
+    dict for {clock pins} [register_arrivals $sinks $scene] {
+      set times [dict values $pins]
+      set mean  [mean_of $times]
+      set worst 0.0
+      set worst_pin ""
+      set port_count 0
+      dict for {pin time} $pins {
+        set instance [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        if {![dict exists $on_ports $instance]} {
+          continue
+        }
+        incr port_count
+        if {abs($time - $mean) > abs($worst)} {
+          set worst [expr {$time - $mean}]
+          set worst_pin $pin
+        }
+      }
+      set out [open $file a]
+      puts $out [format "%-10s %-5s %7d %7.1f %7.1f %7.1f %7.1f  %9d  %+7.1f %s" \
+        $clock $scene [llength $times] $mean [tcl::mathfunc::min {*}$times] \
+        [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
+        $port_count $worst $worst_pin]
+      close $out
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stage report
+# ----------------------------------------------------------------------------
+
+proc report_stage {stage parasitics} {
+  global reports_dir timing_scenes report_path_count slvt_share_max
+  set file $reports_dir/${stage}_timing.rpt
+
+  set out [open $file w]
+  puts $out "$stage: $parasitics, setup and hold at [join $timing_scenes { and }]\n"
+  close $out
+
+  report_worst_slack -max >> $file
+  report_tns -max         >> $file
+  report_worst_slack -min >> $file
+  report_tns -min         >> $file
+  foreach scene $timing_scenes {
+    foreach side {max min} {
+      set out [open $file a]
+      puts $out "\n$side paths at $scene, worst of each group"
+      close $out
+      report_checks -path_delay $side -scenes $scene -group_path_count 1 -format end >> $file
+    }
+  }
+
+  # Clocks
+  foreach scene $timing_scenes {
+    set out [open $file a]
+    puts $out "\nclock latency and skew at $scene"
+    close $out
+    report_clock_latency -scenes $scene >> $file
+    report_clock_skew -setup -scenes $scene >> $file
+    report_clock_skew -hold  -scenes $scene >> $file
+  }
+  report_clock_arrivals $file
+
+  # Limits
+  set out [open $file a]
+  puts $out "\nslew, capacitance and fanout"
+  close $out
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+
+  # Size
+  report_design_area >> $file
+  set vt_count [dict create R 0 L 0 SL 0]
+  set cells 0
+  set physical 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      incr physical
+    } elseif {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+      dict incr vt_count $vt
+      incr cells
+    }
+  }
+  set out [open $file a]
+  puts $out [format "cells      %7d, with %d taps and fillers beside them" $cells $physical]
+  dict for {vt count} $vt_count {
+    puts $out [format "cells %-2s   %7d  %5.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
+  }
+  set slvt_share [expr {double([dict get $vt_count SL]) / $cells}]
+  if {$slvt_share > $slvt_share_max} {
+    puts $out [format "SLVT at %.1f%% of cells, over its share of %.0f%%" \
+      [expr {100 * $slvt_share}] [expr {100 * $slvt_share_max}]]
+  }
+  close $out
+
+  # Worst paths
+  report_checks -path_delay max -scenes [lindex $timing_scenes 0] -sort_by_slack \
+    -group_path_count $report_path_count -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} >> $file
+  report_checks -path_delay min -scenes [lindex $timing_scenes end] -sort_by_slack \
+    -group_path_count 5 -endpoint_path_count 1 >> $file
+
+  puts "$stage: report in $file"
+}
