@@ -54,7 +54,8 @@ FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl
 
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl
 PDN_INPUTS       := $(BUILD)/floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/pdn.tcl
-PLACE_INPUTS     := $(BUILD)/pdn.odb $(SDC_FILES) $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl
+PLACE_INPUTS     := $(BUILD)/pdn.odb $(SDC_FILES) $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl \
+                    $(FLOW_DIR)/stage_common.tcl
 
 $(SDC):
 	@echo "no constraints at $(SDC)"; exit 1

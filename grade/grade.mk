@@ -11,7 +11,7 @@ GRADE_FINAL   := $(GRADE_BUILD)/final/$(TOP)
 GRADE_THREADS ?= 8
 
 # Synthesis aims past the period, as room for the tree and the wires
-GRADE_SYNTH_FIGURES ?= leak_price 0.1 derate 0.05
+GRADE_SYNTH_FIGURES ?= leak_price 0.1 derate 0.10
 
 GRADE_VARS = BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) FUNC_SDC=$(GRADE_SDC) FLOW_DIR=grade/flow \
              SYNTH_FIGURES="$(GRADE_SYNTH_FIGURES)" PNR_THREADS=$(GRADE_THREADS)
