@@ -52,7 +52,8 @@ FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl
 # Stages
 # ----------------------------------------------------------------------------
 
-FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl
+FLOORPLAN_EXTRA  ?=
+FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOORPLAN_EXTRA)
 PDN_INPUTS       := $(BUILD)/floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/pdn.tcl
 PLACE_INPUTS     := $(BUILD)/pdn.odb $(SDC_FILES) $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl \
                     $(FLOW_DIR)/stage_common.tcl

@@ -14,6 +14,7 @@ GRADE_THREADS ?= 8
 GRADE_SYNTH_FIGURES ?= leak_price 0.1 derate 0.10
 
 GRADE_VARS = BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) FUNC_SDC=$(GRADE_SDC) FLOW_DIR=grade/flow \
+             FLOORPLAN_EXTRA=grade/slot_pins.tcl \
              SYNTH_FIGURES="$(GRADE_SYNTH_FIGURES)" PNR_THREADS=$(GRADE_THREADS)
 
 GRADE_STEPS := synth place cts grt route eco final views picture
