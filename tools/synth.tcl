@@ -34,6 +34,7 @@ lappend barred DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF*
 foreach vt [lrange $vts 1 end] {
     lappend barred DFFHQN*_ASAP7_75t_$vt_suffix($vt)
 }
+lappend barred {*}$env(SYNTH_EXTRA_DONT_USE)
 set_dont_use $barred
 
 # Leaky twins cost more, so that SLVT stays well under its share. The late

@@ -67,6 +67,7 @@ SYNTH_VT           ?= LVT RVT SLVT
 SYNTH_SLVT_MAX_PCT ?= 32
 SYNTH_EFFORT       ?= high
 SYNTH_FIGURES      ?= leak_price 0.1 derate 0.05
+SYNTH_EXTRA_DONT_USE ?=
 
 vt_tag = $(if $(filter SLVT,$(1)),SL,$(if $(filter LVT,$(1)),L,R))
 
@@ -103,13 +104,14 @@ synth: $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/inputs.md5: tools-always
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no RTL files"; exit 1; }
-	$(call tools_stamp,$@,$(SYNTH_INPUTS),$(TOP) $(SYNTH_VT) $(SYNTH_EFFORT) $(SYNTH_FIGURES) $(SYNTH_SLVT_MAX_PCT) $(SYNTH_LIBS))
+	$(call tools_stamp,$@,$(SYNTH_INPUTS),$(TOP) $(SYNTH_VT) $(SYNTH_EFFORT) $(SYNTH_FIGURES) $(SYNTH_EXTRA_DONT_USE) $(SYNTH_SLVT_MAX_PCT) $(SYNTH_LIBS))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.md5
 	@echo "synth: $(TOP) -> $@"
 	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports $@
 	@SYNTH_TOP='$(TOP)' SYNTH_OUT='$(SYNTH_DIR)' SYNTH_SDC='$(FUNC_SDC)' SIGNOFF_DIR='$(SIGNOFF_DIR)' \
-	 SYNTH_VT='$(SYNTH_VT)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_FIGURES='$(SYNTH_FIGURES)' SYNTH_SLVT_MAX_PCT='$(SYNTH_SLVT_MAX_PCT)' \
+	 SYNTH_VT='$(SYNTH_VT)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_FIGURES='$(SYNTH_FIGURES)' \
+	 SYNTH_EXTRA_DONT_USE='$(SYNTH_EXTRA_DONT_USE)' SYNTH_SLVT_MAX_PCT='$(SYNTH_SLVT_MAX_PCT)' \
 	 SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' PLATFORM_DIR='$(PLATFORM_DIR)' \
 	 RTL_FILES='$(RTL_FILES)' RTL_INCLUDES='$(RTL_INCLUDES)' \
 	 $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
