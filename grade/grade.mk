@@ -9,17 +9,21 @@ GRADE_CFG     := signoff/fayette_lin_1g6.toml
 GRADE_NETLIST := $(GRADE_BUILD)/synth/$(TOP).v
 GRADE_FINAL   := $(GRADE_BUILD)/final/$(TOP)
 GRADE_THREADS ?= 8
+GRADE_FLOW    ?= grade/flow
 
-# Synthesis aims past the period, as room for the tree and the wires
-GRADE_SYNTH_FIGURES ?= leak_price 0.1 derate 0.10
+# Synthesis aims past the period, as room for the tree and the wires, and
+# builds adders of faster gates than the kit's one full-adder cell
+GRADE_SYNTH_FIGURES  ?= leak_price 0.1 derate 0.10
+GRADE_SYNTH_DONT_USE ?= FAx1*
 
-GRADE_VARS = BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) FUNC_SDC=$(GRADE_SDC) FLOW_DIR=grade/flow \
+GRADE_VARS = BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) FUNC_SDC=$(GRADE_SDC) FLOW_DIR=$(GRADE_FLOW) \
              FLOORPLAN_EXTRA=grade/slot_pins.tcl \
-             SYNTH_FIGURES="$(GRADE_SYNTH_FIGURES)" PNR_THREADS=$(GRADE_THREADS)
+             SYNTH_FIGURES="$(GRADE_SYNTH_FIGURES)" SYNTH_EXTRA_DONT_USE="$(GRADE_SYNTH_DONT_USE)" \
+             PNR_THREADS=$(GRADE_THREADS)
 
 GRADE_STEPS := synth place cts grt route eco final views picture
 
-.PHONY: $(addprefix grade-,$(GRADE_STEPS)) grade-classes signoff-1g6 check-targets-1g6 ci-grade
+.PHONY: $(addprefix grade-,$(GRADE_STEPS)) grade-classes signoff-1.2 check-targets-1g6 ci-grade
 
 # A sub-make in the grade's folder takes release 1.0's rules alone
 ifneq ($(abspath $(BUILD)),$(abspath $(GRADE_BUILD)))
@@ -46,7 +50,8 @@ grade-classes:
 # Sign-off and target scripts
 # ----------------------------------------------------------------------------
 
-signoff-1g6: grade-views
+# The frozen check compares the slot with release 1.0's rebuilt layout
+signoff-1.2: grade-views eco1-start-check
 	@$(SIGNOFF) run $(GRADE_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_1g6; \
 	  status=$$?; $(MAKE) check-targets-1g6 || exit 1; exit $$status
 
@@ -56,11 +61,44 @@ check-targets-1g6: eco1-src
 	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625
 
 # ----------------------------------------------------------------------------
+# Slot pins
+# ----------------------------------------------------------------------------
+
+SLOT_SOURCE := release 1.0's final layout (run full-06)
+GRADE_CASES := $(GRADE_BUILD)/cases
+
+.PHONY: grade-slot-pins-check grade-slot-pins-bad
+
+# Pins read from DEF against the committed list; the differing lines are shown
+define slot_pins_compare
+	python3 grade/slot_pins.py --def $(1) --out $(2) --source "$(SLOT_SOURCE)" > /dev/null \
+	  && diff grade/slot_pins.tcl $(2) > $(2).diff
+endef
+
+# The committed slot pins must be those of release 1.0's rebuilt layout
+grade-slot-pins-check: final
+	@mkdir -p $(GRADE_CASES)
+	@$(call slot_pins_compare,$(FINAL).def,$(GRADE_CASES)/slot_pins.tcl) \
+	  || { head -n 6 $(GRADE_CASES)/slot_pins.tcl.diff; echo "grade-slot-pins-check: FAIL, the slot pins differ from release 1.0's"; exit 1; }
+	@echo "grade-slot-pins-check: the committed slot pins equal release 1.0's"
+
+# Release 1.0's layout with one pin two tracks along its edge
+grade-slot-pins-bad: final
+	@mkdir -p $(GRADE_CASES)
+	@python3 tests/cases/slot_pin_moved/make_case.py $(FINAL).def $(GRADE_CASES)/slot_pin_moved.def
+	@if $(call slot_pins_compare,$(GRADE_CASES)/slot_pin_moved.def,$(GRADE_CASES)/slot_pin_moved.tcl); then \
+	  echo "grade-slot-pins-bad: the check passed a moved pin"; exit 1; fi
+	@grep -q 'cal_tuser\[0\]' $(GRADE_CASES)/slot_pin_moved.tcl.diff \
+	  || { echo "grade-slot-pins-bad: the check failed, but not on the moved pin"; exit 1; }
+	@echo "grade-slot-pins-bad: the moved pin was caught"
+
+# ----------------------------------------------------------------------------
 # Continuous integration of the grade
 # ----------------------------------------------------------------------------
 
-# Synthesis at 625 ps and the placed layout's setup by path class
-ci-grade: grade-place
+# Synthesis at 625 ps, the slot pins, and the placed layout's setup by
+# path class
+ci-grade: grade-place grade-slot-pins-check grade-slot-pins-bad
 	@$(MAKE) --no-print-directory grade-classes
 	@python3 scripts/check_slack.py grade_place $(GRADE_BUILD)/reports/place_timing.rpt tb/pending
 
