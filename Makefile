@@ -599,8 +599,9 @@ power-ratios-bad: $(LAYOUT_V) $(CELL_MODELS)
 # Integration datasheet
 # ----------------------------------------------------------------------------
 
-SIGNOFF_RESULTS ?= build/signoff/fayette_lin
-COMPARE_TABLE   := $(TARGETS)/model_vs_flat_ss.txt
+SIGNOFF_RESULTS   ?= build/signoff/fayette_lin
+COMPARE_TABLE     := $(TARGETS)/model_vs_flat_ss.txt
+INTEGRATION_OUT   ?= doc/integration_tables.rst
 
 .PHONY: model-vs-flat integration-tables
 
@@ -627,7 +628,7 @@ integration-tables:
 	  --drop $(SIGNOFF_RESULTS)/ir/VDD.log $(SIGNOFF_RESULTS)/ir/VSS.log \
 	  --chains $(CHAINS) --compare $(COMPARE_TABLE) \
 	  --layout-run "$(LAYOUT_RUN)" --signoff-run "$(SIGNOFF_RUN)" --targets-run "$(TARGETS_RUN)" \
-	  --out doc/integration_tables.rst
+	  --out $(INTEGRATION_OUT)
 
 # ----------------------------------------------------------------------------
 # Release 1.1 ECO

@@ -56,9 +56,40 @@ signoff-1.2: grade-views eco1-start-check
 	  status=$$?; $(MAKE) check-targets-1g6 || exit 1; exit $$status
 
 check-targets-1g6: eco1-src
-	@$(MAKE) --no-print-directory check-targets BUILD=$(GRADE_BUILD) NETLIST=$(GRADE_NETLIST) \
-	  SDC=$(GRADE_SDC) TARGETS=$(GRADE_BUILD)/targets BENCH_ROOT=$(abspath $(ECO_SRC)) \
+	@$(MAKE) --no-print-directory check-targets $(GRADE_TARGET_VARS) BENCH_ROOT=$(abspath $(ECO_SRC)) \
 	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625
+
+# ----------------------------------------------------------------------------
+# Integration datasheet tables of the grade
+# ----------------------------------------------------------------------------
+
+GRADE_TARGET_VARS = BUILD=$(GRADE_BUILD) NETLIST=$(GRADE_NETLIST) SDC=$(GRADE_SDC) FUNC_SDC=$(GRADE_SDC) \
+                    TARGETS=$(GRADE_BUILD)/targets
+
+.PHONY: grade-model-vs-flat grade-integration-tables
+
+grade-model-vs-flat:
+	@$(MAKE) --no-print-directory model-vs-flat $(GRADE_TARGET_VARS)
+
+grade-integration-tables:
+	@$(MAKE) --no-print-directory integration-tables $(GRADE_TARGET_VARS) \
+	  SIGNOFF_RESULTS=build/signoff/fayette_lin_1g6 INTEGRATION_OUT=doc/integration_tables_1g6.rst
+
+# ----------------------------------------------------------------------------
+# Placement picture with the SLVT cells marked
+# ----------------------------------------------------------------------------
+
+.PHONY: grade-picture-vt
+
+grade-picture-vt:
+	$(call need,$(GRADE_FINAL).def)
+	@mkdir -p $(GRADE_BUILD)/logs
+	@awk '/^COMPONENTS/ {on = 1} /^END COMPONENTS/ {on = 0} on && $$1 == "-" && $$3 ~ /_ASAP7_75t_SL$$/ && $$3 !~ /^(FILLER|DECAP|TAPCELL)/ {print $$2}' \
+	  $(GRADE_FINAL).def > $(GRADE_BUILD)/slvt_cells.txt
+	@$(PYTHON_EXE) eco/picture.py --def $(GRADE_FINAL).def --lef $(LAYOUT_LEFS) \
+	  --added $(GRADE_BUILD)/slvt_cells.txt --out $(GRADE_FINAL)_vt.png > $(GRADE_BUILD)/logs/picture_vt.log 2>&1 \
+	  || { tail -n 20 $(GRADE_BUILD)/logs/picture_vt.log; exit 1; }
+	@echo "grade-picture-vt: $(GRADE_FINAL)_vt.png, $$(wc -l < $(GRADE_BUILD)/slvt_cells.txt) SLVT cells marked"
 
 # ----------------------------------------------------------------------------
 # Slot pins
