@@ -50,8 +50,14 @@ grade-classes:
 # Sign-off and target scripts
 # ----------------------------------------------------------------------------
 
+# The final netlist proved equal to release 1.1's RTL by the project's own
+# equivalence check, beside sign-off's
+.PHONY: grade-equiv
+grade-equiv: grade-final
+	@$(MAKE) --no-print-directory equiv $(GRADE_VARS) EQUIV_NETLIST=$(GRADE_FINAL).v
+
 # The frozen check compares the slot with release 1.0's rebuilt layout
-signoff-1.2: grade-views eco1-start-check
+signoff-1.2: grade-views grade-equiv eco1-start-check
 	@$(SIGNOFF) run $(GRADE_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_1g6; \
 	  status=$$?; $(MAKE) check-targets-1g6 || exit 1; exit $$status
 
