@@ -98,14 +98,13 @@ set m5_strap_spacing   0.072
 set m5_strap_pitch     5.4
 set sram_strap_pitch   2.16
 
-set m6_strap_width     0.288
-set m6_strap_spacing   0.096
-set m6_strap_pitch     10.8
-set m6_offset          1.08
-
 set mesh_width         1.6
 set mesh_spacing       1.0
 set mesh_pitch         10.8
+
+# M8 pairs twice as dense as the M9 pins, the last one over the top rows
+set m8_pitch           5.4
+set m8_offset          4.1
 
 set stack_cut_pitch    0.078
 
