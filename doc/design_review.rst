@@ -334,3 +334,120 @@ that covers it.
        at most 20 into the nearest chains of their clock. The ECO's
        figures are recorded by a sign-off run with --record.
      - scan shift target on the ECO's layout; record check
+
+5. Review of the 1.6 GHz speed grade
+====================================
+
+The plan of the 1.6 GHz grade (release 1.2, grade/README.rst) was reviewed
+before its flow was changed, by a review that took no part in the plan and
+got the requirements, the grade's limits and the plan. It worked the path
+classes that lose the 53 ps, hold at FF with faster cells, the clock trees,
+power and IR drop at the higher current, scan shift and the limits, on the
+trial reports and on four timing runs of its own on release 1.1's routed
+layout at 625 ps (SS setup twice, FF hold in both modes, TT leakage). The
+last column names the check, run or trial that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - The first placement trial synthesized release 1.0's RTL against the
+       678 ps constraints, because make's defaults named them, so its
+       -20.4 ps and 13.0% SLVT described another design.
+     - high
+     - Every grade step goes through grade/grade.mk, which sets the design
+       file, constraints, flow folder and build folder together. The trial
+       was discarded.
+     - gr-01 to gr-11 (synthesis logs at 625 ps); ci-grade
+   * - 33
+     - The path-class script took the first path of each class in group
+       order, not the worst, and printed its summary in seconds as ps, so
+       release 1.1's worst at 625 ps read -39.3 ps for -42.9 ps.
+     - medium
+     - Each class is sorted by slack and the summary is printed in ps.
+     - rel11-625 (-42.9 ps, `cal_tvalid` to `request_head`)
+   * - 34
+     - North-centre stream control missed at 625 ps on release 1.1's layout
+       (`cal_tvalid` -42.9 ps, `pix_tlast` -31.4, `pix_tuser` -29.4), and
+       the plan treated only the register bus. The tree clocks a gate about
+       166 ps before its registers, so input paths into clock gate enables
+       keep under 100 ps.
+     - high
+     - Ends of failing paths, clock gates included, move to a faster Vt
+       before each repair (an SLVT ICGx1 has about 30 ps less setup than the
+       RVT one), and repair after the tree works on these paths.
+     - gr-06, gr-09 (tree and routed WNS); slack check of full-09
+   * - 35
+     - `out_tready` missed by 13 to 19 ps into the output FIFO's count and
+       its 24 entry clock gates.
+     - medium
+     - As case 34.
+     - slack check of full-09
+   * - 36
+     - The lane S2 stage (crossover compare, gain select with a fan-out of
+       23, offset subtraction) missed by 38 ps, while the SRAM read into S1
+       has 195 ps to spare, so the compare could move ahead of S1.
+     - medium
+     - Not taken: synthesis for the period and the end swap closed every
+       lane stage, so no path needed the RTL change.
+     - gr-09 (lane class clean after the tree); slack check of full-09
+   * - 37
+     - cfg_clk loses 106 ps, not 53, and `csr_araddr` to `csr_rdata` missed
+       by 39 ps with most of its delay in decode.
+     - high
+     - Synthesis at the new period with a 10% late derate rebuilt the
+       decode; a later read was kept as the fallback and not needed.
+     - gr-01 onwards (cfg class clean at placement); slack check of full-09
+   * - 38
+     - cfg to core (-28.1 ps) and core to cfg (+15.2 ps) sum to -12.9 ps,
+       so balancing the trees alone cannot close both.
+     - medium
+     - Both directions are timed against one core cycle after the tree,
+       whose cfg_clk root delay is set by the flow as in release 1.0, and
+       the logic of both sides was rebuilt for the period.
+     - slack check and clocks check of full-09; clock report of tg-08
+   * - 39
+     - Power would have been measured at 1.475 GHz: the testbench's clock
+       defaults to 0.678 ns, and the power script to the 678 ps
+       constraints.
+     - medium
+     - Every bench run of the grade's design file sets `+period_ns=0.625`,
+       sign-off's power reads that workload, and the power target runs the
+       bench at 0.625 ns with the 1.6 GHz constraints.
+     - power and IR checks of full-09; power target of tg-08
+   * - 40
+     - The port register spread was still checked at 34 ps, 5% of 678 ps,
+       where 5% of 625 ps is 31.25 ps.
+     - low
+     - The clock report takes the spread from the release, 31.25 ps for
+       the grade.
+     - clock report of tg-08
+   * - 41
+     - 715 scan inputs had 8 to 10 ps of hold at FF, and a scan flop moved
+       from RVT to SLVT takes about 13 ps from its successor's hold. The
+       SRAM's 50 ps hold check carries no derate for its typical-only view.
+     - medium
+     - Hold is repaired after every Vt move, at SS and FF, with the scan
+       margin, and the eco stage keeps 16 ps of hold uncertainty at the
+       SRAM clock pins.
+     - hold in the slack check of full-09
+   * - 42
+     - The plan stated SLVT as a share of placed cells and setup at SS only,
+       where the requirements count instances and ask for setup and hold at
+       SS and FF.
+     - low
+     - The plan states the targets as written.
+     - vt-share target of tg-08; slack check of full-09 (both corners)
+
+The review found the SRAM read (+195 ps) and SRAM inputs (+93 ps), the
+clock trees (core_clk mean 248 ps, spread 42 ps), the pixel valid to the lane
+clock gates, shift-mode hold (+8.1 ps) and the limits file to hold on
+release 1.1's layout at 625 ps. It scaled idle power and IR drop from
+release 1.1's figures without a power run, and did not check setup at FF,
+IR drop near the SRAMs, hold on a new Vt mix, scan chain order or sign-off.

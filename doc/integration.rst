@@ -425,7 +425,83 @@ The views of release 1.1 are made by `make eco1` in the ECO's build folder
 (``build/eco1``), under the same names as those of section 9. `make views`
 still makes release 1.0's views from its own layout.
 
-13. Open items
+13. Release 1.2, the 1.6 GHz grade
+===================================
+
+Release 1.2 is release 1.1's function at 1.6 GHz (core_clk 625 ps, cfg_clk
+1,250 ps) in the same slot. It is a layout of its own from the RTL, made by
+`grade/grade.mk` in ``build/fayette_lin_1g6``, so every cell, wire and delay
+differs from release 1.1's. The register map, reset values and interface
+timing in cycles are release 1.1's, the latency is 17 cycles, and the
+neighbours' port budgets are unchanged in ps. The outline, the ports, the
+shape and place of every signal pin and the pin order are release 1.0's, and
+sign-off's frozen check compares them with release 1.0's layout. The views
+change as follows.
+
+===========  =====================================================================
+View         Change against release 1.1
+===========  =====================================================================
+GDS          new placement and routing in the same outline
+LEF          same pins and obstructions
+Netlist      synthesized again for 625 ps, with more SLVT cells and no full-adder
+             cells
+SPEF         extracted from the new layout
+Liberty      same pins and arcs, delays of the new layout, clock period 625 ps
+SDC          constraints of `constraints/fayette_lin_1g6_func.sdc`; shift mode
+             unchanged
+===========  =====================================================================
+
+The grade's views are made by `make grade-views` under the names of section
+9. The tables below come from the views, logs and sign-off of the release
+record run full-09 and its target run tg-08, written by `make
+grade-model-vs-flat grade-integration-tables`.
+
+The clock trees at 625 ps are given below.
+
+.. include:: integration_tables_1g6.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+.. include:: integration_tables_1g6.rst
+   :start-after: .. begin model clocks
+   :end-before: .. end model clocks
+
+The port budgets are release 1.1's in ps, and count from the mean arrivals
+above.
+
+.. include:: integration_tables_1g6.rst
+   :start-after: .. begin budgets
+   :end-before: .. end budgets
+
+The power at 1.6 GHz was computed as in section 10, with the bench run at a
+0.625 ns clock and the 1.6 GHz constraints.
+
+.. include:: integration_tables_1g6.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+The static drop was computed by sign-off as in section 7, from the power of
+the full-load window at 1.6 GHz.
+
+.. include:: integration_tables_1g6.rst
+   :start-after: .. begin drop
+   :end-before: .. end drop
+
+The timing model arcs at 1.6 GHz are given below, with the conditions of
+section 11.
+
+.. include:: integration_tables_1g6.rst
+   :start-after: .. begin model arcs
+   :end-before: .. end model arcs
+
+The SS model was compared with flat timing of the grade's layout as in
+section 11.2.
+
+.. include:: integration_tables_1g6.rst
+   :start-after: .. begin comparison
+   :end-before: .. end comparison
+
+14. Open items
 ==============
 
 * Hold inside the block meets by +4.8 ps at sign-off. A top level that times

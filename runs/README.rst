@@ -317,6 +317,126 @@ in this folder, named after the run.
      - 0 (deck)
      - -
      - full-08.rst
+   * - rel11-625
+     - fa7b4f1
+     - release 1.1's final layout timed at 625 ps
+     - -42.9
+     - -11,354
+     - -
+     - -
+     - -
+     - -
+     - gr-01.rst
+   * - gr-01
+     - c481cda
+     - clock tree, global route
+     - -22.85
+     - -506
+     - +2.25
+     - -
+     - -
+     - -
+     - gr-01.rst
+   * - gr-02
+     - c481cda + 10% derate
+     - placement
+     - +6.63
+     - 0
+     - -
+     - -
+     - -
+     - 17,545
+     - gr-01.rst
+   * - gr-03
+     - c481cda + 8% derate, leak price
+     - placement
+     - +6.15
+     - 0
+     - -
+     - -
+     - -
+     - 17,490
+     - gr-01.rst
+   * - gr-04
+     - c481cda + 15% derate
+     - placement
+     - +6.90
+     - 0
+     - -
+     - -
+     - -
+     - 17,577
+     - gr-01.rst
+   * - gr-05
+     - c481cda + maximum effort
+     - placement
+     - +11.09
+     - 0
+     - -
+     - -
+     - -
+     - 17,565
+     - gr-01.rst
+   * - gr-06
+     - a0efc44
+     - final layout
+     - +10.39
+     - 0
+     - +8.08
+     - -
+     - -
+     - -
+     - gr-01.rst
+   * - gr-07
+     - a0efc44 + maximum effort
+     - clock tree
+     - -31.41
+     - -458
+     - +0.82
+     - -
+     - -
+     - -
+     - gr-01.rst
+   * - gr-08
+     - 2dc7a61
+     - clock tree
+     - -32.44
+     - -950
+     - +3.13
+     - -
+     - -
+     - -
+     - gr-01.rst
+   * - gr-09
+     - f68fdbf
+     - final layout
+     - +12.80
+     - 0
+     - +8.05
+     - -
+     - -
+     - -
+     - gr-01.rst
+   * - gr-10
+     - f68fdbf + 5% derate
+     - clock tree
+     - -27.31
+     - -
+     - -
+     - -
+     - -
+     - -
+     - gr-01.rst
+   * - gr-11
+     - gr-10 + 15 ps placement margin
+     - clock tree
+     - -24.31
+     - -
+     - -
+     - -
+     - -
+     - -
+     - gr-01.rst
 
 WNS and hold are the flow's own reports for layout runs and sign-off's
 figures (worst over both modes and corners) for sign-off runs. Area is the
@@ -329,3 +449,6 @@ tg-03 on route-04, tg-04 on route-06 and tg-05 on route-07; their figures
 are in the records of those layouts. The eco1 runs are trials of the release
 1.1 ECO stage on release 1.0's layout, with slacks on the router's
 extraction; tg-06 and tg-07 ran on the ECO's layout in full-07 and full-08.
+The gr runs are trials of the 1.6 GHz grade at 625 ps with the router's
+estimates and extraction (runs/gr-01.rst); rel11-625 is release 1.1's routed
+layout timed at 625 ps, with no layout change.
