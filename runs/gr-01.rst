@@ -75,6 +75,21 @@ gr-11    gr-10's netlist, placement       52,376    10.1%   +12.4      -       -
          repair to a 15 ps margin
 =======  ===============================  ========  ======  =========  ======  ========  ========
 
+The endpoint histogram by class (endpoints below 0, -25 and -50 ps) is
+given below for the stages that missed. At placement only gr-01 and gr-08
+had endpoints below 0; every other trial's placement had none.
+
+=======  ==========  ========  ========  ==========  =======  ========
+Run      Stage       lane      port_in   sram_write  sheet    total
+=======  ==========  ========  ========  ==========  =======  ========
+gr-01    placement   2/0/0     0/0/0     0/0/0       0/0/0    2/0/0
+gr-01    tree        53/0/0    22/2/0    0/0/0       0/0/0    75/2/0
+gr-08    placement   13/0/0    0/0/0     0/0/0       0/0/0    13/0/0
+gr-08    tree        91/5/0    30/0/0    2/0/0       1/0/0    124/5/0
+gr-09    tree        0/0/0     0/0/0     0/0/0       0/0/0    0/0/0
+gr-10    tree        97/1/0    28/2/0    0/0/0       0/0/0    125/3/0
+=======  ==========  ========  ========  ==========  =======  ========
+
 gr-06 went on to the routed layout: +6.5 ps after detailed routing, and
 +10.4 ps of setup with +8.1 ps of hold after the eco stage, on the router's
 extraction. Its final layout has 56,913 cells, 19.2% of them SLVT. A whole
@@ -160,10 +175,12 @@ eco and final  +13.3 ps    +8.1 ps
 =============  ==========  =========
 
 The miss after the tree was closed by the repair on global routes. Sign-off
-on that layout (run so-1g6) passed every check but the record: setup
+on that layout in the working checkout (run so-1g6) passed every check but
+the record, which had no rows yet, and the record run full-09 then gave the
+same layout and figures from a clean clone: setup
 +18.3 ps, hold +3.2 ps (shift mode, FF), drop 1.84% (12.9 mV), 81.8 mW,
 60,959 placed cells, 12.9% SLVT. The project's own target scripts passed on
-it (tg-1g6), with idle at 13.2% and one beat in four at 36.4% of full-load
+it, with idle at 13.2% and one beat in four at 36.4% of full-load
 cell power.
 
 6. Not checked

@@ -18,6 +18,25 @@ fayette_lin,setup_slack_ns,0.01452
 fayette_lin,synth_cells,47880
 fayette_lin,timed_endpoints,72565
 fayette_lin,wire_length_um,341298
+fayette_lin_1g6,bench_cycles,7266
+fayette_lin_1g6,bench_idle_from_ns,393.441
+fayette_lin_1g6,bench_idle_to_ns,4303.44
+fayette_lin_1g6,bench_latency_cycles,17
+fayette_lin_1g6,bench_pixels_per_cycle,8
+fayette_lin_1g6,bench_steady_from_ns,756.521
+fayette_lin_1g6,bench_steady_to_ns,4441.78
+fayette_lin_1g6,cell_area_um2,10028.7
+fayette_lin_1g6,core_area_um2,27440.6
+fayette_lin_1g6,die_area_um2,29518.9
+fayette_lin_1g6,excepted_endpoints,0
+fayette_lin_1g6,exceptions,1
+fayette_lin_1g6,hold_slack_ns,0.003238
+fayette_lin_1g6,period_ns,0.625
+fayette_lin_1g6,power_mw,81.7554
+fayette_lin_1g6,setup_slack_ns,0.018267
+fayette_lin_1g6,synth_cells,53554
+fayette_lin_1g6,timed_endpoints,73033
+fayette_lin_1g6,wire_length_um,361556
 fayette_lin_eco1,bench_cycles,7266
 fayette_lin_eco1,bench_idle_from_ns,426.123
 fayette_lin_eco1,bench_idle_to_ns,4660.91
