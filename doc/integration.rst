@@ -504,8 +504,10 @@ section 11.2.
 14. Open items
 ==============
 
-* Hold inside the block meets by +4.8 ps at sign-off. A top level that times
-  the block flat with another extraction can read less. The tables are
+* Hold inside the block meets by +4.8 ps at sign-off in releases 1.0 and
+  1.1, and by +3.2 ps in release 1.2 (scan_en into lane flops, shift mode).
+  A top level that times the block flat with another extraction can read
+  less. The tables are
   refreshed from a new layout with `make integration-tables`.
 * No capture mode is constrained, so at-speed capture through the scan chains
   is not timed.

@@ -818,3 +818,46 @@ are routed again, and the router may also move wires of neighbouring nets.
 Setup and hold are then repaired at every endpoint, by buffers alone, and
 fill, GDS and the views are written again. Release 1.0 has no spare cells,
 so the change uses all layers.
+
+18. Release 1.2: the 1.6 GHz grade
+==================================
+
+18.1 Function and interfaces
+----------------------------
+
+Release 1.2 is release 1.1 at a core_clk of 625 ps (1.6 GHz) and a cfg_clk
+of 1,250 ps, still core_clk divided by two outside the block. Every section
+above holds in cycles: the pipeline of section 4, the latency of 17 cycles,
+the credits, the calibration lead, the reset lengths and the register bus
+timing. The RTL is release 1.1's, and the bench runs it with a 0.625 ns
+clock. At 1.6 GHz a row of the heads takes 279.0 cycles (section 6.4), so
+rows of pixels have 23 cycles to spare.
+
+The table below gives the modes of the grade.
+
+=======  ============  ============  ===========================================
+Mode     core_clk      cfg_clk       scan_en
+=======  ============  ============  ===========================================
+func     625 ps        1250 ps       held at 0 by case analysis
+shift    10 ns         10 ns         timed as an input at 20% of 10 ns
+=======  ============  ============  ===========================================
+
+The uncertainties and OCV are those of section 11, and the neighbours' port
+delays are unchanged in ps, so every port path loses the whole 53 ps (106 ps
+on cfg_clk). Port registers lie within 31.25 ps (5% of 625 ps) of their
+clock's mean arrival.
+
+18.2 Implementation
+-------------------
+
+The grade is a layout of its own in the slot of section 12. Every signal pin
+keeps the shape and place that it has in release 1.0's final layout, and the
+outline, ports and pin order are release 1.0's. Synthesis aims with a 10%
+late derate and uses no full-adder cell, so the lanes' multipliers are built
+of gates that repair can size. Registers and clock gates that end a failing
+path are moved to the faster Vt twin of their drive before each repair,
+which gives the input paths into clock gate enables the setup of an SLVT
+gate. The M8 pairs of the grid repeat every 5.4 um, the last one over the top
+rows beside the SRAMs, and the M6 straps of section 12 are left out, for the
+static drop at the higher current. The SLVT share stays under the 32% limit
+and is measured on the final layout.
