@@ -457,6 +457,16 @@ in this folder, named after the run.
      - 0 (deck)
      - -
      - full-09.rst
+   * - full-10
+     - 4fe6931 (clean clone)
+     - release sign-off of release 1.2
+     - +18.27
+     - 0
+     - +3.24
+     - -
+     - 0 (deck)
+     - -
+     - full-10.rst
 
 WNS and hold are the flow's own reports for layout runs and sign-off's
 figures (worst over both modes and corners) for sign-off runs. Area is the
@@ -471,5 +481,5 @@ are in the records of those layouts. The eco1 runs are trials of the release
 extraction; tg-06 and tg-07 ran on the ECO's layout in full-07 and full-08.
 The gr runs are trials of the 1.6 GHz grade at 625 ps with the router's
 estimates and extraction (runs/gr-01.rst); rel11-625 is release 1.1's routed
-layout timed at 625 ps, with no layout change. tg-08 ran on the grade's
-layout in full-09.
+layout timed at 625 ps, with no layout change. tg-08 and tg-09 ran on the grade's
+layout in full-09 and full-10.
