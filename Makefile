@@ -40,13 +40,16 @@ endef
 define run_stage
 	@mkdir -p $(LOGS)
 	@echo "$(2): log in $(LOGS)/$(2).log"
-	@RESULTS=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) \
+	@RESULTS=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_SETTINGS="$(RELEASE_SETTINGS)" \
 	  $(PNR) -exit -no_splash $(1) > $(LOGS)/$(2).log 2>&1 \
 	  || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 endef
 
-FLOW_DIR    ?= flow
-FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl
+# One flow serves every release: flow/settings.tcl holds release 1.0's
+# settings, and a later release names its own files, read after it
+FLOW_DIR         := flow
+RELEASE_SETTINGS ?=
+FLOW_COMMON      := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl $(RELEASE_SETTINGS)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -181,7 +184,7 @@ $(STAMPS)/views.md5: $(VIEW_INPUTS) FORCE
 define run_view
 	@mkdir -p $(LOGS)
 	@echo "$(2): log in $(LOGS)/$(2).log"
-	@RESULTS=$(BUILD) SDC=$(SDC) $(1) \
+	@RESULTS=$(BUILD) SDC=$(SDC) FLOW_SETTINGS="$(RELEASE_SETTINGS)" $(1) \
 	  $(PNR) -exit -no_splash $(FLOW_DIR)/views.tcl > $(LOGS)/$(2).log 2>&1 \
 	  || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 endef

@@ -107,6 +107,13 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 
+# The tree clocks a gate ahead of its registers, so gate enables fed from
+# the ports show their miss only now
+for {set round 1} {$round <= $cts_swap_rounds} {incr round} {
+  swap_ends_by_slack $cts_setup_margin endpoint
+  estimate_parasitics -placement
+}
+
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_hold $cts_hold_margin $scan_hold_margin
 

@@ -180,107 +180,141 @@ tapcell \
 # Pins
 # ----------------------------------------------------------------------------
 
-proc ports_matching {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
+# A release that keeps a slot takes every signal pin, with its shape and
+# place, from the slot's file; release 1.0 places them by side.
+if {$slot_pins_file ne ""} {
+  source $slot_pins_file
+  set tech [ord::get_db_tech]
+  set placed_ports [dict create]
+  foreach pin $slot_pins {
+    lassign $pin name layer x1 y1 x2 y2 status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "slot pin $name is not a port of the netlist"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    # A pin takes no FIXED status here, and FIRM is written to DEF as FIXED
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    dict set placed_ports $name 1
+  }
+
+  set missing {}
+  foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $placed_ports $name]} {
+      lappend missing $name
     }
   }
-  return [lsort -dictionary $names]
-}
-
-proc bus_bits {bus low high} {
-  set names {}
-  for {set bit $low} {$bit <= $high} {incr bit} {
-    lappend names "$bus\[$bit\]"
+  if {[llength $missing] > 0} {
+    error "ports without a slot pin: [lrange $missing 0 9]"
   }
-  return $names
-}
-
-set placed_ports {}
-
-# Even spread along the north edge, for buses that feed a lane or a lane pair
-proc spread_pins {names layer x1 x2} {
-  global placed_ports die_uy
-  set step [expr {($x2 - $x1) / [llength $names]}]
-  set x [expr {$x1 + $step / 2.0}]
-  foreach name $names {
-    place_pin -pin_name $name -layer $layer -location [list $x $die_uy] -force_to_die_boundary
-    set x [expr {$x + $step}]
+} else {
+  proc ports_matching {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          lappend names $name
+          break
+        }
+      }
+    }
+    return [lsort -dictionary $names]
   }
-  lappend placed_ports {*}$names
-}
 
-# The placer chooses among the tracks of a stretch of edge
-proc constrain_pins {names edge x1 x2} {
-  global placed_ports
-  if {[llength $names] == 0} {
-    error "no ports for $edge:$x1-$x2"
+  proc bus_bits {bus low high} {
+    set names {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+      lappend names "$bus\[$bit\]"
+    }
+    return $names
   }
-  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $x1 $x2]
-  lappend placed_ports {*}$names
-}
 
-set lanes      [expr {2 * $sram_pairs}]
-set lane_width [expr {$core_width / $lanes}]
-set centre_x   [expr {$die_ux / 2.0}]
+  set placed_ports {}
 
-# Pixel i over lane i on M5, calibration records 2j and 2j+1 over lane pair j on M7
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  set x1 [expr {$core_lx + $lane * $lane_width}]
-  spread_pins [bus_bits pix_tdata [expr {24 * $lane}] [expr {24 * $lane + 23}]] \
-    [lindex $pin_layers_vertical 0] $x1 [expr {$x1 + $lane_width}]
-}
-for {set pair 0} {$pair < $sram_pairs} {incr pair} {
-  set x1 [expr {$core_lx + $pair * $tile_width}]
-  spread_pins [bus_bits cal_tdata [expr {64 * $pair}] [expr {64 * $pair + 63}]] \
-    [lindex $pin_layers_vertical 1] $x1 [expr {$x1 + $tile_width}]
-}
-
-constrain_pins [ports_matching {pix_tvalid pix_tready pix_tuser* pix_tlast
-                                cal_tvalid cal_tready cal_tuser* cal_tlast
-                                core_clk core_rst_n}] \
-  top [expr {$centre_x - $north_centre_span / 2}] [expr {$centre_x + $north_centre_span / 2}]
-
-constrain_pins [ports_matching {out_*}] \
-  bottom [expr {$centre_x - $south_centre_span / 2}] [expr {$centre_x + $south_centre_span / 2}]
-
-constrain_pins [ports_matching {csr_* galvo_* line_* cfg_clk cfg_rst_n}] \
-  left $core_ly $core_uy
-
-# Scan ports in pairs up the east edge, chain k in band k
-set scan_ports [ports_matching {scan_*}]
-set band [expr {$core_height / $scan_chains}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set y [expr {$core_ly + ($chain + 0.5) * $band}]
-  place_pin -pin_name "scan_in\[$chain\]"  -layer [lindex $pin_layers_horizontal 0] \
-    -location [list $die_ux $y] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer [lindex $pin_layers_horizontal 1] \
-    -location [list $die_ux $y] -force_to_die_boundary
-}
-place_pin -pin_name $scan_enable_port -layer [lindex $pin_layers_horizontal 0] \
-  -location [list $die_ux [expr {$core_ly + $core_height / 2.0}]] -force_to_die_boundary
-lappend placed_ports {*}$scan_ports
-
-set missing {}
-foreach name [ports_matching *] {
-  if {[lsearch -exact $placed_ports $name] < 0} {
-    lappend missing $name
+  # Even spread along the north edge, for buses that feed a lane or a lane pair
+  proc spread_pins {names layer x1 x2} {
+    global placed_ports die_uy
+    set step [expr {($x2 - $x1) / [llength $names]}]
+    set x [expr {$x1 + $step / 2.0}]
+    foreach name $names {
+      place_pin -pin_name $name -layer $layer -location [list $x $die_uy] -force_to_die_boundary
+      set x [expr {$x + $step}]
+    }
+    lappend placed_ports {*}$names
   }
-}
-if {[llength $missing] > 0} {
-  error "ports without a side: [lrange $missing 0 9]"
-}
 
-place_pins \
-  -hor_layers       $pin_layers_horizontal \
-  -ver_layers       $pin_layers_vertical \
-  -corner_avoidance $core_margin
+  # The placer chooses among the tracks of a stretch of edge
+  proc constrain_pins {names edge x1 x2} {
+    global placed_ports
+    if {[llength $names] == 0} {
+      error "no ports for $edge:$x1-$x2"
+    }
+    set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $x1 $x2]
+    lappend placed_ports {*}$names
+  }
+
+  set lanes      [expr {2 * $sram_pairs}]
+  set lane_width [expr {$core_width / $lanes}]
+  set centre_x   [expr {$die_ux / 2.0}]
+
+  # Pixel i over lane i on M5, calibration records 2j and 2j+1 over lane pair j on M7
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set x1 [expr {$core_lx + $lane * $lane_width}]
+    spread_pins [bus_bits pix_tdata [expr {24 * $lane}] [expr {24 * $lane + 23}]] \
+      [lindex $pin_layers_vertical 0] $x1 [expr {$x1 + $lane_width}]
+  }
+  for {set pair 0} {$pair < $sram_pairs} {incr pair} {
+    set x1 [expr {$core_lx + $pair * $tile_width}]
+    spread_pins [bus_bits cal_tdata [expr {64 * $pair}] [expr {64 * $pair + 63}]] \
+      [lindex $pin_layers_vertical 1] $x1 [expr {$x1 + $tile_width}]
+  }
+
+  constrain_pins [ports_matching {pix_tvalid pix_tready pix_tuser* pix_tlast
+                                  cal_tvalid cal_tready cal_tuser* cal_tlast
+                                  core_clk core_rst_n}] \
+    top [expr {$centre_x - $north_centre_span / 2}] [expr {$centre_x + $north_centre_span / 2}]
+
+  constrain_pins [ports_matching {out_*}] \
+    bottom [expr {$centre_x - $south_centre_span / 2}] [expr {$centre_x + $south_centre_span / 2}]
+
+  constrain_pins [ports_matching {csr_* galvo_* line_* cfg_clk cfg_rst_n}] \
+    left $core_ly $core_uy
+
+  # Scan ports in pairs up the east edge, chain k in band k
+  set scan_ports [ports_matching {scan_*}]
+  set band [expr {$core_height / $scan_chains}]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set y [expr {$core_ly + ($chain + 0.5) * $band}]
+    place_pin -pin_name "scan_in\[$chain\]"  -layer [lindex $pin_layers_horizontal 0] \
+      -location [list $die_ux $y] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer [lindex $pin_layers_horizontal 1] \
+      -location [list $die_ux $y] -force_to_die_boundary
+  }
+  place_pin -pin_name $scan_enable_port -layer [lindex $pin_layers_horizontal 0] \
+    -location [list $die_ux [expr {$core_ly + $core_height / 2.0}]] -force_to_die_boundary
+  lappend placed_ports {*}$scan_ports
+
+  set missing {}
+  foreach name [ports_matching *] {
+    if {[lsearch -exact $placed_ports $name] < 0} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "ports without a side: [lrange $missing 0 9]"
+  }
+
+  place_pins \
+    -hor_layers       $pin_layers_horizontal \
+    -ver_layers       $pin_layers_vertical \
+    -corner_avoidance $core_margin
+}
 
 # ----------------------------------------------------------------------------
 # Scan twins and results

@@ -54,18 +54,24 @@ add_pdn_stripe -grid core_grid -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 2}]
 
-# M6 pairs run between the M8 pairs, clear of the stacks that join M5 to M8
-add_pdn_stripe -grid core_grid -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
-  -pitch $m6_strap_pitch -offset $m6_offset
+# M6 pairs run between the M8 pairs, clear of the stacks that join M5 to M8.
+# Where M8 pairs stand closer (release 1.2 and later), the M6 pairs are left
+# out.
+if {$m6_straps} {
+  add_pdn_stripe -grid core_grid -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+    -pitch $m6_strap_pitch -offset $m6_offset
+}
 
 add_pdn_stripe -grid core_grid -layer M8 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
+  -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core_grid -layer M9 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
 
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
-add_pdn_connect -grid core_grid -layers {M5 M6}
+if {$m6_straps} {
+  add_pdn_connect -grid core_grid -layers {M5 M6}
+}
 # M5 joins M8 only where they cross, since arrays along M8 would lay M7 bars
 # across every vertical M7 track. Default cut pitches break the V6 spacing
 # rule, and default M8 to M9 arrays fail the wire checks.
@@ -83,7 +89,9 @@ define_pdn_grid -name sram_grid -macro -cells $sram_master -voltage_domains CORE
 add_pdn_stripe -grid sram_grid -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2}]
 add_pdn_connect -grid sram_grid -layers {M4 M5}
-add_pdn_connect -grid sram_grid -layers {M5 M6}
+if {$m6_straps} {
+  add_pdn_connect -grid sram_grid -layers {M5 M6}
+}
 add_pdn_connect -grid sram_grid -layers {M5 M8} -cut_pitch $stack_cut_pitch \
   -max_rows $stack_max_rows
 

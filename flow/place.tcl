@@ -5,6 +5,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/libraries.tcl
+source $flow_dir/stage_common.tcl
 
 read_db $results_dir/pdn.odb
 read_sdc $::env(SDC)
@@ -39,6 +40,10 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+for {set round 1} {$round <= $place_swap_rounds} {incr round} {
+  swap_ends_by_slack $setup_margin endpoint
+  estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement

@@ -4,7 +4,7 @@
 
 set top_module   fayette_lin
 set results_dir  $::env(RESULTS)
-set threads      8
+set threads      [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -77,6 +77,10 @@ set row_min_width      14.0
 
 set tap_distance       25
 
+# Release 1.0 places the pins by side; a later release may keep a slot's
+# pins from a file of placed pins (name, layer, box, status) instead
+set slot_pins_file     ""
+
 set pin_layers_horizontal  {M4 M6}
 set pin_layers_vertical    {M5 M7}
 set north_centre_span      24.0
@@ -98,6 +102,7 @@ set m5_strap_spacing   0.072
 set m5_strap_pitch     5.4
 set sram_strap_pitch   2.16
 
+set m6_straps         1
 set m6_strap_width     0.288
 set m6_strap_spacing   0.096
 set m6_strap_pitch     10.8
@@ -106,6 +111,8 @@ set m6_offset          1.08
 set mesh_width         1.6
 set mesh_spacing       1.0
 set mesh_pitch         10.8
+set m8_pitch           $mesh_pitch
+set m8_offset          [expr {$mesh_pitch / 2}]
 
 set stack_cut_pitch    0.078
 
@@ -126,6 +133,15 @@ set setup_margin       0.0
 set hold_margin        0.0
 set report_path_count  20
 set slvt_share_max     0.32
+
+# Rounds that move the end cells of paths within the margin to a faster Vt
+# twin, before timing repair in placement and after the clock tree
+set place_swap_rounds  0
+set cts_swap_rounds    0
+
+# Spare cells: a kit file of the release (empty for none), read after global
+# placement
+set spare_kit_file     ""
 
 set scan_chains        16
 set scan_clocks        {core_clk cfg_clk}
@@ -198,5 +214,16 @@ set filler_masters {}
 foreach tag $vt_tags {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend filler_masters ${cell}_ASAP7_75t_$tag
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Release settings
+# ----------------------------------------------------------------------------
+
+# A release other than 1.0 names its own settings files, read last
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  foreach release_settings $::env(FLOW_SETTINGS) {
+    source $release_settings
   }
 }

@@ -19,6 +19,52 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
 # Functional paths get the full margin and shift paths from QN to SI a
 # smaller one. The SE pins and the buffer tree of scan_en are timed only
 # while scan_en is freed from its case analysis.
+# Repair resizes the cells along a path but leaves its end cell as it is, so
+# registers and clock gates that end a failing path are moved to the faster
+# twin of the same drive here (R to L, L to SL), one step a call.
+proc faster_twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_[dict get {R L L SL} $vt]
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+proc swap_ends_by_slack {margin sides} {
+  set block [ord::get_db_block]
+  set paths [find_timing_paths -path_delay max -group_path_count 100000 \
+               -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin]
+  set swapped [dict create]
+  foreach path $paths {
+    foreach side $sides {
+      set pin [get_property $path $side]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $swapped $name]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(ICG|SDFH|DFFH)} $master]} {
+        continue
+      }
+      set twin [faster_twin $master]
+      if {$twin ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $twin]
+        dict set swapped $name $twin
+      }
+    }
+  }
+  puts [format "swap_ends_by_slack: %d of %d ends within %.1f ps moved to a faster Vt" \
+    [dict size $swapped] [llength $paths] $margin]
+  return [dict size $swapped]
+}
+
 # The kit's delay cells are barred with the other fractional drives, but hold
 # repair may use them: one delay cell replaces a chain of buffers, and the
 # chains on the input buses switch with every data change, even at idle.

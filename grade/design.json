@@ -79,7 +79,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "grade/flow/settings.tcl",
+    "config": "grade/settings.tcl",
     "sdc": [
       "constraints/fayette_lin_1g6_func.sdc"
     ]

@@ -9,14 +9,14 @@ GRADE_CFG     := signoff/fayette_lin_1g6.toml
 GRADE_NETLIST := $(GRADE_BUILD)/synth/$(TOP).v
 GRADE_FINAL   := $(GRADE_BUILD)/final/$(TOP)
 GRADE_THREADS ?= 8
-GRADE_FLOW    ?= grade/flow
+GRADE_SETTINGS := grade/settings.tcl
 
 # Synthesis aims past the period, as room for the tree and the wires, and
 # builds adders of faster gates than the kit's one full-adder cell
 GRADE_SYNTH_FIGURES  ?= leak_price 0.1 derate 0.10
 GRADE_SYNTH_DONT_USE ?= FAx1*
 
-GRADE_VARS = BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) FUNC_SDC=$(GRADE_SDC) FLOW_DIR=$(GRADE_FLOW) \
+GRADE_VARS = BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) FUNC_SDC=$(GRADE_SDC) RELEASE_SETTINGS=$(GRADE_SETTINGS) \
              FLOORPLAN_EXTRA=grade/slot_pins.tcl \
              SYNTH_FIGURES="$(GRADE_SYNTH_FIGURES)" SYNTH_EXTRA_DONT_USE="$(GRADE_SYNTH_DONT_USE)" \
              PNR_THREADS=$(GRADE_THREADS)
@@ -55,6 +55,16 @@ grade-classes:
 .PHONY: grade-equiv
 grade-equiv: grade-final
 	@$(MAKE) --no-print-directory equiv $(GRADE_VARS) EQUIV_NETLIST=$(GRADE_FINAL).v
+
+# Release 1.2's rebuilt layout, checked against the release record (run
+# full-09) by the sums of its DEF, database, netlists, SPEF and scan chains
+.PHONY: grade-fingerprint-check fingerprints
+grade-fingerprint-check: grade-final
+	@sha256sum -c grade/release-1.2.sha256 \
+	  || { echo "grade-fingerprint-check: the rebuilt release 1.2 layout differs from full-09's"; exit 1; }
+
+# Releases 1.0 and 1.2 rebuilt from this checkout equal their records
+fingerprints: eco1-start-check grade-fingerprint-check
 
 # The frozen check compares the slot with release 1.0's rebuilt layout
 signoff-1.2: grade-views grade-equiv eco1-start-check
