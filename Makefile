@@ -49,7 +49,8 @@ endef
 # settings, and a later release names its own files, read after it
 FLOW_DIR         := flow
 RELEASE_SETTINGS ?=
-FLOW_COMMON      := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl $(RELEASE_SETTINGS)
+RELEASE_FILES    ?=
+FLOW_COMMON      := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl $(RELEASE_SETTINGS) $(RELEASE_FILES)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -59,7 +60,7 @@ FLOORPLAN_EXTRA  ?=
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOORPLAN_EXTRA)
 PDN_INPUTS       := $(BUILD)/floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/pdn.tcl
 PLACE_INPUTS     := $(BUILD)/pdn.odb $(SDC_FILES) $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl \
-                    $(FLOW_DIR)/stage_common.tcl
+                    $(FLOW_DIR)/stage_common.tcl $(FLOW_DIR)/spares.tcl
 
 $(SDC):
 	@echo "no constraints at $(SDC)"; exit 1
@@ -639,5 +640,6 @@ integration-tables:
 
 include eco/eco.mk
 include grade/grade.mk
+include base/base.mk
 
 FORCE:

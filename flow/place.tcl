@@ -20,6 +20,11 @@ file mkdir $reports_dir
 
 global_placement -timing_driven -density $place_density
 
+# Spare cells of the release's kit join before the chains are stitched
+if {$spare_kit_file ne ""} {
+  source $flow_dir/spares.tcl
+}
+
 source $flow_dir/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
@@ -34,6 +39,9 @@ repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 detailed_placement
+if {$spare_kit_file ne ""} {
+  fix_spares
+}
 
 # ----------------------------------------------------------------------------
 # Timing repair at SS and FF
