@@ -156,11 +156,12 @@ passed every check but two. The record had no rows for the grade yet, and
 the static drop on VDD was 3.10% (21.7 mV) against 3%, in the top rows
 beside the SRAMs (x = 150 to 170 um, y = 67 um), about 6 um above the last
 M8 pair. Release 1.1 had 16.5 mV at the same place, and the grade draws 12%
-more power. An estimate with the layout's own grid analysis, fed the same
-cell powers with the M9 pins as sources, read 24.3 mV on that layout, 17.3
-mV with M8 pairs every 5.4 um, and 15.0 mV with the last pair moved over
-the top rows and the M6 pairs taken out, which the denser M8 pairs would
-have crossed at their stacks. The last was taken (commit 99b251f).
+more power. The M8 pairs were set every 5.4 um with the last pair over the
+top rows, and the M6 pairs, which the denser M8 pairs would have crossed at
+their stacks, were taken out (commit 99b251f). Sign-off's ir check is the
+measure of that grid: 1.84% on VDD in full-09. A drop estimate outside the
+project steered the choice; its figures are not part of this record,
+because its script was never committed.
 
 The table below gives that layout's stages, on the router's estimates and
 extraction.
