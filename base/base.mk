@@ -65,6 +65,35 @@ endif
 include base/spares.mk
 
 # ----------------------------------------------------------------------------
+# Continuous integration of the base
+# ----------------------------------------------------------------------------
+
+.PHONY: ci-base
+
+# The base placed with its spares, their reach with its bad case, and
+# releases 1.0 and 1.2 rebuilt equal to their records
+ci-base: base-place fingerprints
+	@$(MAKE) --no-print-directory base-reach-placed
+	@$(MAKE) --no-print-directory base-reach-bad SPARE_DEF=$(BASE_BUILD)/placed.def
+	@python3 scripts/check_slack.py base_place $(BASE_BUILD)/reports/place_timing.rpt tb/pending
+
+# ----------------------------------------------------------------------------
+# Placement picture with the spares marked
+# ----------------------------------------------------------------------------
+
+.PHONY: base-picture-spares
+
+base-picture-spares:
+	$(call need,$(BASE_FINAL).def)
+	@mkdir -p $(BASE_BUILD)/logs
+	@awk '/^COMPONENTS/ {on = 1} /^END COMPONENTS/ {on = 0} on && $$1 == "-" && $$2 ~ /^spare_/ {print $$2}' \
+	  $(BASE_FINAL).def > $(BASE_BUILD)/spare_cells.txt
+	@$(PYTHON_EXE) eco/picture.py --def $(BASE_FINAL).def --lef $(LAYOUT_LEFS) \
+	  --added $(BASE_BUILD)/spare_cells.txt --out $(BASE_FINAL)_spares.png > $(BASE_BUILD)/logs/picture_spares.log 2>&1 \
+	  || { tail -n 20 $(BASE_BUILD)/logs/picture_spares.log; exit 1; }
+	@echo "base-picture-spares: $(BASE_FINAL)_spares.png, $$(wc -l < $(BASE_BUILD)/spare_cells.txt) spares marked"
+
+# ----------------------------------------------------------------------------
 # Trial of a metal-only change on a scratch copy
 # ----------------------------------------------------------------------------
 

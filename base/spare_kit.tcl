@@ -48,13 +48,16 @@ set spare_ties       2
 
 # Bottom band (y 2.2 to 26.0 um, under the SRAMs): one row at the band's
 # middle, a cluster every 20.49 um (core width / 20). West of x = 143 um,
-# where the register file and the sheet loop sit, the band has two rows.
+# where the register file and the sheet loop sit, the band has two rows,
+# and west of x = 120 um the clusters carry the cfg_clk spares, among the
+# register file's own cfg_clk flops.
 # Channels between the SRAM columns (y 26 to 69 um): one cluster in each
-# 15 um channel and in the two end channels, two in each 32.6 um channel.
+# 17.3 um channel and in the two end channels, two in each 34.7 um channel,
+# 15 um below the core's top edge.
 set spare_clusters {}
 for {set column 0} {$column < 20} {incr column} {
   set x [expr {2.16 + 409.806 * ($column + 0.5) / 20}]
-  set kind [expr {$x < 110.0 ? "cfg" : "core"}]
+  set kind [expr {$x < 120.0 ? "cfg" : "core"}]
   if {$x < 143.0} {
     lappend spare_clusters [format "b%02d_lo" $column] $x 8.10 $kind
     lappend spare_clusters [format "b%02d_hi" $column] $x 20.10 $kind
@@ -63,9 +66,9 @@ for {set column 0} {$column < 20} {incr column} {
   }
 }
 foreach {name x kind} {
-  u00 10.30  cfg
-  u01 44.95  cfg
-  u02 96.45  cfg
+  u00 10.30  core
+  u01 44.95  core
+  u02 96.45  core
   u03 112.75 core
   u04 164.25 core
   u05 198.85 core
@@ -76,15 +79,15 @@ foreach {name x kind} {
   u10 369.05 core
   u11 403.70 core
 } {
-  lappend spare_clusters $name $x 50.0 $kind
+  lappend spare_clusters $name $x 54.0 $kind
 }
 
 # ----------------------------------------------------------------------------
 # Reach
 # ----------------------------------------------------------------------------
 
-# Largest distance (um) from any standard cell to the nearest spare of each
-# kind; for cflop and cicg from any register-file cell (u_csr_regs*)
-set spare_reach_um        25.0
+# Largest Manhattan distance (um) from any standard cell to the nearest spare
+# of each kind; for cflop and cicg from any register-file cell (u_csr_regs*)
+set spare_reach_um        30.0
 set spare_reach_cfg_um    40.0
 set spare_reach_cfg_cells u_csr_regs*

@@ -360,7 +360,8 @@ def sort_layout(layout, kit, macros):
 # ----------------------------------------------------------------------------
 
 def worst_reach(cells, points):
-    # Buckets are visited from the largest bound down, and a bucket whose
+    # Distances are Manhattan, as the wires of a fix run. Buckets are
+    # visited from the largest bound down, and a bucket whose
     # bound is under the worst found so far cannot hold a worse cell
     buckets = {}
     for cell in cells:
@@ -375,8 +376,8 @@ def worst_reach(cells, points):
         for px, py in points:
             dx = max(x0 - px, 0.0, px - x1)
             dy = max(y0 - py, 0.0, py - y1)
-            near.append(math.hypot(dx, dy))
-            far.append(math.hypot(max(px - x0, x1 - px), max(py - y0, y1 - py)))
+            near.append(dx + dy)
+            far.append(max(px - x0, x1 - px) + max(py - y0, y1 - py))
         bound = min(far)
         candidates = [point for point, distance in zip(points, near) if distance <= bound]
         plans.append((bound, members, candidates))
@@ -387,7 +388,7 @@ def worst_reach(cells, points):
         if bound <= worst:
             break
         for x, y, name in members:
-            distance = math.sqrt(min((x - px) ** 2 + (y - py) ** 2 for px, py in candidates))
+            distance = min(abs(x - px) + abs(y - py) for px, py in candidates)
             if distance > worst:
                 worst, worst_cell = distance, (x, y, name)
     return worst, worst_cell

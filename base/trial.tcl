@@ -228,6 +228,19 @@ foreach scene $timing_scenes {
 read_sdc $::env(SDC)
 report_stage trial "extracted wires"
 
+# The spare flop and its gate are timed only once the change uses them
+set spare_ends [open $trial_dir/trial_spare_paths.rpt w]
+puts $spare_ends "spare gate enable and flop of cluster $cluster, extracted wires\n"
+close $spare_ends
+foreach {pin side scene} [list \
+    spare_${cluster}_cicg_0/ENA  max ss  spare_${cluster}_cicg_0/ENA  min ff \
+    spare_${cluster}_cflop_0/D   max ss  spare_${cluster}_cflop_0/D   min ff] {
+  report_checks -to [get_pins $pin] -path_delay $side -scenes $scene \
+    -fields {slew capacitance fanout} >> $trial_dir/trial_spare_paths.rpt
+}
+report_checks -from [get_pins spare_${cluster}_cflop_0/CLK] -through [get_pins spare_${cluster}_inv_2/Y] \
+  -path_delay max -scenes ss >> $trial_dir/trial_spare_paths.rpt
+
 write_db      $trial_dir/$top_module.odb
 write_def     $trial_dir/$top_module.def
 write_verilog $trial_dir/$top_module.v

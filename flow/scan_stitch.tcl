@@ -116,6 +116,14 @@ dict for {clock count} $share {
     set lower   [lsort -integer -increasing -index 1 [lrange $members 0 [expr {$half - 1}]]]
     set upper   [lsort -integer -decreasing -index 1 [lrange $members $half end]]
     set order   [concat $upper $lower]
+
+    # A spare flop never clocks in functional mode, so none may end a chain
+    for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
+      if {![string match spare_* [lindex $order $last 0]]} {
+        break
+      }
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     set height  0
     foreach flop $members {
       incr height [lindex $flop 2]
