@@ -41,8 +41,9 @@ base-classes:
 .PHONY: base-equiv signoff-1.3 check-targets-base
 
 # The final netlist proved equal to release 1.1's RTL by the project's own
-# equivalence check, beside sign-off's
-base-equiv: base-final
+# equivalence check, beside sign-off's. It follows the views, so that two
+# sub-makes never build in the base's folder at once under make -j.
+base-equiv: base-views
 	@$(MAKE) --no-print-directory equiv $(BASE_VARS) EQUIV_NETLIST=$(BASE_FINAL).v
 
 # Releases 1.0 and 1.2 are rebuilt and checked by fingerprint first; release
@@ -53,6 +54,19 @@ signoff-1.3: base-views base-equiv fingerprints
 
 BASE_TARGET_VARS = BUILD=$(BASE_BUILD) NETLIST=$(BASE_NETLIST) SDC=$(BASE_SDC) FUNC_SDC=$(BASE_SDC) \
                    TARGETS=$(BASE_BUILD)/targets
+
+# ----------------------------------------------------------------------------
+# Integration datasheet tables of the base
+# ----------------------------------------------------------------------------
+
+.PHONY: base-model-vs-flat base-integration-tables
+
+base-model-vs-flat:
+	@$(MAKE) --no-print-directory model-vs-flat $(BASE_TARGET_VARS)
+
+base-integration-tables:
+	@$(MAKE) --no-print-directory integration-tables $(BASE_TARGET_VARS) \
+	  SIGNOFF_RESULTS=build/signoff/fayette_lin_base INTEGRATION_OUT=doc/integration_tables_base.rst
 
 # The release 1.2 targets at 1.6 GHz, then the spares' reach
 check-targets-base: eco1-src

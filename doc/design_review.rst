@@ -451,3 +451,115 @@ clock gates, shift-mode hold (+8.1 ps) and the limits file to hold on
 release 1.1's layout at 625 ps. It scaled idle power and IR drop from
 release 1.1's figures without a power run, and did not check setup at FF,
 IR drop near the SRAMs, hold on a new Vt mix, scan chain order or sign-off.
+
+6. Review of the spare-cell plan
+================================
+
+The spare-cell plan of release 1.3 (base/README.rst) was reviewed by a
+review that took no part in the plan and got the requirements, the grade's
+limits, the plan, the kit and the script that creates the spares. It worked
+a fix of a few gates in a lane, in the sheet loop and in the register file,
+a fix that needs a flop, the spares' leakage and clock power against the
+idle target, and their timing and IR cost at 625 ps, on the first base
+layout (run sp-01) with timing and power runs of its own (SS and FF, both
+modes, cts and final databases, Liberty sums). The last column names the
+check, run or trial that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 43
+     - The metal-only trial stopped at its first edit (ODB-0370), because it
+       cleared a spare's dont_touch only after disconnecting the pin, so
+       nothing yet showed that the method works.
+     - high
+     - The trial clears dont_touch on the spare and on its old net before
+       the pin is moved. The integration notes give that order.
+     - trials mo-02 and mo-03; trial sign-off mo-04 (frozen base_layers)
+   * - 44
+     - The reach bound is a distance, not a timing budget. A spare gate at
+       the bound costs about 45 to 55 ps at SS, and 853 lane and 156
+       sheet-loop endpoints have less than 60 ps of setup slack. The reach
+       was Euclidean where a fix is wired along the grid (28.7 um Manhattan
+       against 21.2 um).
+     - high
+     - Reach is Manhattan, with a bound of 30 um, and the plan gives the
+       budget of a gate at the bound and the endpoints it cannot serve. The
+       finer pattern the review proposed (four gates every 5 um in the
+       lanes) was not taken: it would not make the lanes' critical paths
+       fixable in metal, and it would triple the clusters.
+     - reach check of full-11; plan section 3
+   * - 45
+     - Spare flops and clock gates are not timed in functional mode, since
+       their gates are held off: the enable's setup and the new D path's hold
+       at FF appear only when a fix uses them.
+     - medium
+     - The trial reports the spare gate's enable and the flop's D at SS and
+       FF on extracted wires; the plan states the limit.
+     - trial mo-03 (enable +333 ps setup, D +3.3 ps hold at FF)
+   * - 46
+     - The 13 cfg_clk spares cost 30 cfg_clk tree buffers, three of them in
+       the channels far from the register file's flops, and moved cfg_clk
+       6 ps ahead of core_clk at FF.
+     - medium
+     - cfg_clk spares stand only in the band west of x = 120 um, among the
+       register file's flops (12 clusters).
+     - sp-02 and full-11 (tree logs, sign-off clocks and slack)
+   * - 47
+     - The plan understated the kit's limits: a configuration field read at
+       lane 7 is 290 um from the nearest cfg_clk spare flop, the flop has QN
+       only and no reset, three inverters serve every polarity and select,
+       there is no tie-high or delay cell.
+     - medium
+     - The plan and the integration notes state these limits.
+     - plan section 3; integration section 14
+   * - 48
+     - The trial's sign-off configuration describes the base's function
+       (register bus responses always OKAY, the base netlist), so its
+       equivalence and bench checks could not pass.
+     - medium
+     - The trial runs only the frozen, routing and timing checks, and its
+       record says so. A later ECO patches the RTL and proves its netlist.
+     - trial sign-off mo-04; runs/mo-01.rst
+   * - 49
+     - Structure and equivalence had not run on a layout with 624 open
+       outputs, 78 tie cells, 78 flops that never clock and 52 clock gates
+       held off.
+     - medium
+     - Sign-off's structure and equivalence checks run on the base; no entry
+       was added for the spares, since neither reports them.
+     - so-base-01 and full-11 (structure, equiv, rtl); base-equiv
+   * - 50
+     - The idle cost was stated against the whole block's power; the idle
+       target counts standard cells only (6.2 mW against 47.1 mW), and the
+       cost is the spare gates' clock, about 0.1 mW, not their leakage.
+     - low
+     - The plan states the cost against the target's totals.
+     - power_ratios of the target scripts on full-11
+   * - 51
+     - Spare flops sit unevenly in the chains, and one that ended a chain
+       would put an unclocked value on scan_out in functional mode.
+     - low
+     - The stitcher moves the last ordinary flop of a chain to its end when
+       the chain would end on a spare.
+     - scan chains of full-11; scan shift target
+   * - 52
+     - The plan's figures differed from the layout (cluster count, channel
+       widths, cluster leakage).
+     - low
+     - The plan was corrected.
+     - plan sections 2 and 4
+
+The review found the base's layout sound after the tree and at the end
+(setup +13.9 ps and hold +8.0 ps in the flow's report, against +13.3 and
++8.1 ps for release 1.2), the spares within 2.3 um of their cluster centres
+and shift-mode hold at the spare flops of +3.9 ps. It did not run sign-off,
+the project's power, scan or four-state scripts, or a layout run, and it did
+not separate the hold buffers that the spares cost from the draw of the
+layout.

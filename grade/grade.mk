@@ -53,7 +53,7 @@ grade-classes:
 # The final netlist proved equal to release 1.1's RTL by the project's own
 # equivalence check, beside sign-off's
 .PHONY: grade-equiv
-grade-equiv: grade-final
+grade-equiv: grade-views
 	@$(MAKE) --no-print-directory equiv $(GRADE_VARS) EQUIV_NETLIST=$(GRADE_FINAL).v
 
 # Release 1.2's rebuilt layout, checked against the release record (run
