@@ -30,7 +30,7 @@ set spare_cells {
 }
 
 # Registers: scan flops of the design's own cell and Vt, behind a clock gate
-# whose enable is tied low and whose test enable is scan_en. A core cluster
+# whose enable is tied high and whose test enable is scan_en. A core cluster
 # has two core_clk flops behind one gate; a cluster over the register file
 # has one core_clk flop and gate, and one cfg_clk flop and gate.
 set spare_flop_cell  SDFHx1_ASAP7_75t_R
@@ -38,9 +38,11 @@ set spare_gate_cell  ICGx1_ASAP7_75t_R
 set spare_flops      {core {flop core_clk 2} cfg {flop core_clk 1 cflop cfg_clk 1}}
 set spare_gate_kind  {flop icg cflop cicg}
 
-# Every spare input is tied low; two tie cells a cluster, each under 20 loads
+# Every spare gate input and flop D is tied low, by two tie cells a cluster
+# with under 20 loads each; the clock gates' enables are tied high by a third
 set spare_tie_cell   TIELOx1_ASAP7_75t_L
 set spare_ties       2
+set spare_tiehi_cell TIEHIx1_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Clusters: name, centre x and y in um, kind
@@ -48,9 +50,9 @@ set spare_ties       2
 
 # Bottom band (y 2.2 to 26.0 um, under the SRAMs): one row at the band's
 # middle, a cluster every 20.49 um (core width / 20). West of x = 143 um,
-# where the register file and the sheet loop sit, the band has two rows,
-# and west of x = 120 um the clusters carry the cfg_clk spares, among the
-# register file's own cfg_clk flops.
+# where the register file and the sheet loop sit, the band has two rows.
+# The cfg_clk spares stand among the register file's own cfg_clk flops: in
+# the band west of x = 120 um and in the channel at x = 88 to 121 um.
 # Channels between the SRAM columns (y 26 to 69 um): one cluster in each
 # 17.3 um channel and in the two end channels, two in each 34.7 um channel,
 # 15 um below the core's top edge.
@@ -68,7 +70,7 @@ for {set column 0} {$column < 20} {incr column} {
 foreach {name x kind} {
   u00 10.30  core
   u01 44.95  core
-  u02 96.45  core
+  u02 96.45  cfg
   u03 112.75 core
   u04 164.25 core
   u05 198.85 core
@@ -88,6 +90,6 @@ foreach {name x kind} {
 
 # Largest Manhattan distance (um) from any standard cell to the nearest spare
 # of each kind; for cflop and cicg from any register-file cell (u_csr_regs*)
-set spare_reach_um        30.0
+set spare_reach_um        32.0
 set spare_reach_cfg_um    40.0
 set spare_reach_cfg_cells u_csr_regs*

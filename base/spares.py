@@ -95,6 +95,8 @@ def read_kit(path):
     if kit_number(text, "spare_ties") > 0:
         kit["cells"]["tielo"] = {kit_value(text, "spare_tie_cell")}
         kit["role"]["tielo"] = "tie"
+    kit["cells"]["tiehi"] = {kit_value(text, "spare_tiehi_cell")}
+    kit["role"]["tiehi"] = "tiehi"
 
     # Flops and their clock gates
     gate_of = dict(zip(*[iter(tcl_words(kit_value(text, "spare_gate_kind")))] * 2))
@@ -408,10 +410,11 @@ def check_connections(spares, layout, kit, macros, findings):
 
     # Tie nets and gated clock nets of each cluster
     tie_nets = {}
+    high_nets = {}
     gate_nets = {}
     for spare in spares:
         role = kit["role"][spare["kind"]]
-        if role not in ("tie", "icg"):
+        if role not in ("tie", "tiehi", "icg"):
             continue
         for pin in signal_pins(macros[spare["cell"]], "OUTPUT"):
             net = pins.get(spare["name"], {}).get(pin)
@@ -419,6 +422,8 @@ def check_connections(spares, layout, kit, macros, findings):
                 findings["tie and gate outputs driven"].append(f"{spare['name']} {pin} drives no net")
             elif role == "tie":
                 tie_nets.setdefault(spare["cluster"], {})[net] = spare["name"]
+            elif role == "tiehi":
+                high_nets.setdefault(spare["cluster"], {})[net] = spare["name"]
             else:
                 gate_nets.setdefault((spare["cluster"], spare["kind"]), set()).add(net)
 
@@ -453,9 +458,11 @@ def check_connections(spares, layout, kit, macros, findings):
             for pin in signal_pins(macro, "INPUT"):
                 if pin not in own:
                     findings["flop and gate inputs connected"].append(f"{name} {pin} is on no net")
-            if own.get(tied) not in ties:
-                findings["flop D and gate ENA tied"].append(
-                    f"{name} {tied} is on {own.get(tied) or 'no net'}, not a tie net of {cluster}")
+            wanted = ties if role == "flop" else high_nets.get(cluster, {})
+            if own.get(tied) not in wanted:
+                level = "low" if role == "flop" else "high"
+                findings["flop D tied low, gate ENA tied high"].append(
+                    f"{name} {tied} is on {own.get(tied) or 'no net'}, not a tie-{level} net of {cluster}")
             if role == "flop":
                 gate_kind = kit["gate_of"][kind]
                 if own.get("CLK") not in gate_nets.get((cluster, gate_kind), set()):
@@ -463,8 +470,8 @@ def check_connections(spares, layout, kit, macros, findings):
                         f"{name} CLK is on {own.get('CLK') or 'no net'}, not on the {gate_kind} output of {cluster}")
 
     # Loads on each tie cell
-    for cluster in sorted(tie_nets):
-        for net, driver in sorted(tie_nets[cluster].items()):
+    for cluster in sorted(set(tie_nets) | set(high_nets)):
+        for net, driver in sorted({**tie_nets.get(cluster, {}), **high_nets.get(cluster, {})}.items()):
             loads = len(nets[net]) - 1
             if loads > TIE_LIMIT:
                 findings["tie loads"].append(f"{net} ({driver}) has {loads} loads, more than {TIE_LIMIT}")
@@ -516,7 +523,7 @@ def reach(args):
 
     # Connections
     checks = ("kit cells", "spares FIXED", "gate inputs tied in cluster", "gate outputs open",
-              "flop D and gate ENA tied", "flop clocks from own gate", "flop and gate inputs connected",
+              "flop D tied low, gate ENA tied high", "flop clocks from own gate", "flop and gate inputs connected",
               "tie and gate outputs driven", "tie loads")
     findings = {check: [] for check in checks}
     check_connections(spares, layout, kit, macros, findings)

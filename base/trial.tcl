@@ -44,12 +44,13 @@ proc driver_of {net} {
   return NULL
 }
 
-# An input port's net inside its port buffer
+# An input port's net inside its port buffer, which hold repair may have
+# made a delay cell
 proc input_net {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   set loads [$net getITerms]
   set buffer [[lindex $loads 0] getInst]
-  if {[llength $loads] == 1 && [string match BUF* [[$buffer getMaster] getName]]} {
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
     return [[$buffer findITerm Y] getNet]
   }
   return $net
@@ -59,7 +60,7 @@ proc input_net {port} {
 proc output_net {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   set driver [driver_of $net]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
     return [[[$driver getInst] findITerm A] getNet]
   }
   return $net

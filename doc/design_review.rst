@@ -489,7 +489,7 @@ check, run or trial that covers each case.
        was Euclidean where a fix is wired along the grid (28.7 um Manhattan
        against 21.2 um).
      - high
-     - Reach is Manhattan, with a bound of 30 um, and the plan gives the
+     - Reach is Manhattan, with a bound of 32 um, and the plan gives the
        budget of a gate at the bound and the endpoints it cannot serve. The
        finer pattern the review proposed (four gates every 5 um in the
        lanes) was not taken: it would not make the lanes' critical paths

@@ -69,6 +69,7 @@ foreach {cluster cx cy cluster_kind} $spare_clusters {
   for {set tie 0} {$tie < $spare_ties} {incr tie} {
     lappend members [list tielo $spare_tie_cell]
   }
+  lappend members [list tiehi $spare_tiehi_cell]
   foreach {kind cell count} $spare_cells {
     for {set index 0} {$index < $count} {incr index} {
       lappend members [list $kind $cell]
@@ -100,6 +101,7 @@ foreach {cluster cx cy cluster_kind} $spare_clusters {
   set counters [dict create]
   set ties {}
   set tie_loads {}
+  set high ""
   set gate_net [dict create]
   foreach member $members {
     lassign $member kind cell clock
@@ -128,16 +130,21 @@ foreach {cluster cx cy cluster_kind} $spare_clusters {
         lappend ties $net
         lappend tie_loads 0
       }
+      tiehi {
+        set high [odb::dbNet_create $block "${name}_net"]
+        [output_pin $inst] connect $high
+        $inst setDoNotTouch 1
+      }
       icg - cicg {
-        # Enable tied low, test enable on scan_en, clock from the port's net
+        # The enable is tied high, so that the spare flops capture their tied
+        # D every cycle. A gate held off leaves them holding an unknown
+        # state: timing then sees no clock at them in any mode and the
+        # equivalence check cannot decide them (run so-base-01).
         set out [odb::dbNet_create $block "${name}_gclk"]
         [$inst findITerm GCLK] connect $out
         [$inst findITerm CLK] connect [port_net $clock]
         [$inst findITerm SE] connect $scan_en_net
-        set enable [$inst findITerm ENA]
-        set tie [lsearch -exact $tie_loads [tcl::mathfunc::min {*}$tie_loads]]
-        $enable connect [lindex $ties $tie]
-        lset tie_loads $tie [expr {[lindex $tie_loads $tie] + 1}]
+        [$inst findITerm ENA] connect $high
         dict set gate_net $kind $out
       }
       flop - cflop {
@@ -161,7 +168,7 @@ foreach {cluster cx cy cluster_kind} $spare_clusters {
     }
   }
   # Tie nets are kept from buffering once every spare input is on them
-  foreach net $ties {
+  foreach net [concat $ties [list $high]] {
     $net setDoNotTouch 1
   }
   if {[tcl::mathfunc::max {*}$tie_loads] > 20} {

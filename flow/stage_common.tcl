@@ -45,7 +45,7 @@ proc swap_ends_by_slack {margin sides} {
         continue
       }
       set name [get_full_name [get_cells -of_objects $pin]]
-      if {[dict exists $swapped $name]} {
+      if {[dict exists $swapped $name] || [string match spare_* $name]} {
         continue
       }
       set inst [$block findInst $name]
