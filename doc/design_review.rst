@@ -501,15 +501,19 @@ check, run or trial that covers each case.
        at FF appear only when a fix uses them.
      - medium
      - The trial reports the spare gate's enable and the flop's D at SS and
-       FF on extracted wires; the plan states the limit.
-     - trial mo-03 (enable +333 ps setup, D +3.3 ps hold at FF)
+       FF on extracted wires; the plan states the limit. Sign-off then showed
+       the gates held off to be untimed in shift mode as well, and the
+       enables were tied high (plan, section 2.5).
+     - trials mo-03 and mo-05 (enable setup +333 ps, D hold +3.3 and
+       +6.9 ps at FF)
    * - 46
      - The 13 cfg_clk spares cost 30 cfg_clk tree buffers, three of them in
        the channels far from the register file's flops, and moved cfg_clk
        6 ps ahead of core_clk at FF.
      - medium
-     - cfg_clk spares stand only in the band west of x = 120 um, among the
-       register file's flops (12 clusters).
+     - cfg_clk spares stand only among the register file's flops: in the
+       band west of x = 120 um and in the channel at x = 88 to 121 um, where
+       123 of its flops sit (13 clusters).
      - sp-02 and full-11 (tree logs, sign-off clocks and slack)
    * - 47
      - The plan understated the kit's limits: a configuration field read at

@@ -501,7 +501,93 @@ section 11.2.
    :start-after: .. begin comparison
    :end-before: .. end comparison
 
-14. Open items
+14. Release 1.3, the ECO-ready base
+===================================
+
+Release 1.3 is release 1.2 laid out anew with 871 spare cells in 39
+clusters (base/README.rst), made by `base/base.mk` in
+``build/fayette_lin_base``. Its function, register map, clocks, port budgets
+and slot are release 1.2's, the netlist before layout is release 1.2's
+synthesis, and the sign-off's frozen check compares the outline, ports,
+pins and pin order with release 1.0's layout. The views change as follows.
+
+===========  =====================================================================
+View         Change against release 1.2
+===========  =====================================================================
+GDS          new placement and routing in the same outline, spares included
+LEF          same pins and obstructions
+Netlist      release 1.2's cells, plus the spare instances (spare_*) with their
+             tie nets, clock gates and scan connections
+SPEF         extracted from the new layout
+Liberty      same pins and arcs, delays of the new layout
+SDC          release 1.2's
+===========  =====================================================================
+
+14.1 Spares
+-----------
+
+Every spare is named spare_CLUSTER_KIND_N and fixed in place. The hand-off
+list doc/spare_cells.csv (written by `make base-spare-list` from the final
+DEF) gives each spare's cell, kind, cluster, origin, orientation and clock.
+The table below gives the kit of one cluster.
+
+=======  ======================  =====
+Kind     Cell                    Count
+=======  ======================  =====
+inv      INVx1_ASAP7_75t_L       2
+inv      INVx3_ASAP7_75t_L       1
+buf      BUFx2_ASAP7_75t_L       1
+buf      BUFx4_ASAP7_75t_SL      1
+nand2    NAND2x1_ASAP7_75t_L     2
+nor2     NOR2x1_ASAP7_75t_L      2
+and2     AND2x2_ASAP7_75t_L      1
+or2      OR2x2_ASAP7_75t_L       1
+ao21     AO21x1_ASAP7_75t_L      1
+oai21    OAI21x1_ASAP7_75t_L     1
+mux      AO22x1_ASAP7_75t_L      2
+xor2     XOR2x1_ASAP7_75t_L      1
+tielo    TIELOx1_ASAP7_75t_L     2
+tiehi    TIEHIx1_ASAP7_75t_L     1
+icg      ICGx1_ASAP7_75t_R       1
+flop     SDFHx1_ASAP7_75t_R      2
+=======  ======================  =====
+
+In the 13 clusters among the register file's flops (the band west of
+x = 120 um and the channel cluster at x = 96.5 um), one core_clk flop is
+replaced by a cfg_clk flop (cflop) with its own clock gate (cicg). Gate
+inputs and flop D pins are tied low and gate outputs are open. The clock
+gates' enables are tied high and their test enables are on scan_en, so the
+spare flops capture a tied 0 every cycle and shift in the scan chains. Gates
+and tie cells carry dont_touch in the database.
+
+14.2 A metal-only fix
+---------------------
+
+A fix on this base may rewire spares and route the changed nets, and must
+leave every cell, fill included, where and what it is (sign-off's frozen
+check keeping base_layers). The order on the database is: start incremental
+global routing, clear dont_touch on each spare used and on its tie net,
+move its input pins from the tie net to the functional nets and connect its
+output, destroy the wires of every net whose pins changed, end incremental
+global routing and route. A flop is used with its clock gate: the gate's
+enable moves from the tie-high to the fix's enable and the flop's D to its
+next state, and its clock and scan connections stay. A port's input or
+output buffer may be a delay cell after hold repair, and a fix wires behind
+it.
+
+Such a fix can add a few gates of the kit's kinds and, within the register
+file's clusters, a cfg_clk register, or elsewhere a core_clk register. It
+cannot resize a cell, change a Vt, add a buffer or a hold cell, or change
+the SRAMs. A spare gate at the reach bound (32 um Manhattan) costs about 45
+to 55 ps at SS, so paths with less slack than that (about 850 lane and 150
+sheet-loop endpoints under 60 ps) cannot take a spare in metal. A new
+configuration field read far from the register file (lane 7 is about 290 um
+from the nearest cfg_clk spare flop) needs an all-layer change. The spare
+flop has QN only and no reset, and there is no delay cell, so the fix's own
+timing must show its enable setup and its D hold at FF before it is
+routed. The trial of run record mo-01 shows the method on a scratch copy.
+
+15. Open items
 ==============
 
 * Hold inside the block meets by +4.8 ps at sign-off in releases 1.0 and

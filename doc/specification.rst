@@ -861,3 +861,26 @@ gate. The M8 pairs of the grid repeat every 5.4 um, the last one over the top
 rows beside the SRAMs, and the M6 straps of section 12 are left out, for the
 static drop at the higher current. The SLVT share stays under the 32% limit
 and is measured on the final layout.
+
+19. Release 1.3: the ECO-ready base
+===================================
+
+Release 1.3 is release 1.2 with a kit of spare cells, so that a later
+functional fix of a few gates and a register can be made in metal and vias
+alone. Its function, modes, clocks, port budgets, slot and limits are those
+of section 18, and the netlist before layout is release 1.2's synthesis.
+
+The spares are 871 cells in 39 clusters placed on a regular pattern over
+the core: gates of ten kinds, tie cells, and per cluster two scan flops
+behind a clock gate (base/README.rst gives the kit, its count and its
+pattern). They carry no function. Gate inputs and flop D pins are tied low
+and gate outputs are open, so the outputs of the block are those of release
+1.2 in every mode. The spare flops are clocked through their gates, whose
+enables are tied high, capture a tied 0 every cycle in functional mode and
+shift in the scan chains in shift mode. The chains keep their count of 16,
+with no spare flop at the end of a chain.
+
+Every standard cell lies within 32 um (Manhattan) of a spare of each kind,
+and every register-file cell within 40 um of a cfg_clk spare flop and gate.
+A metal-only fix keeps every cell and its place, fill included, and the
+integration datasheet (section 14) gives what such a fix can and cannot do.
