@@ -26,6 +26,17 @@ foreach scene $timing_scenes {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# The functional constraints hold scan_en at 0, so its tree into the scan
+# enable pins is timed nowhere after routing. Freed here for hold alone, it
+# is repaired with the rest, arriving early by the offset of sign-off's
+# reference register at FF.
+if {$eco_scan_enable_hold} {
+  unset_case_analysis [get_ports $scan_enable_port]
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$eco_scan_enable_early}] \
+    [get_ports $scan_enable_port]
+  set_false_path -setup -from [get_ports $scan_enable_port]
+}
+
 set setup_before [sta::worst_slack -max]
 set hold_before  [sta::worst_slack -min]
 puts [format "eco: routed layout, setup %.2f ps, hold %.2f ps" $setup_before $hold_before]

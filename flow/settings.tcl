@@ -201,6 +201,11 @@ set route_scan_margin  2.0
 set eco_setup_margin   10.0
 set eco_hold_margin    8.0
 
+# Hold of the scan enable tree in that repair (release 1.3 and later), with
+# scan_en taken this early (ps)
+set eco_scan_enable_hold  0
+set eco_scan_enable_early 0.0
+
 # Hold uncertainty at the SRAM clock pins in that repair, the constraints'
 # 8 ps and as much again
 set sram_clock_pin            clk
