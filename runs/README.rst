@@ -467,6 +467,116 @@ in this folder, named after the run.
      - 0 (deck)
      - -
      - full-10.rst
+   * - fp-01
+     - 5baea4f (clean clone)
+     - releases 1.0 and 1.2 rebuilt on the one flow
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - sp-01.rst
+   * - sp-01
+     - b474cc6
+     - base, final (first kit)
+     - +13.90
+     - 0
+     - +8.01
+     - 8
+     - 0
+     - 18,693
+     - sp-01.rst
+   * - so-base-01
+     - b474cc6 (working checkout)
+     - sign-off of sp-01
+     - +17.14
+     - 0
+     - +5.36
+     - -
+     - 0 (deck)
+     - -
+     - sp-01.rst
+   * - sp-02
+     - 0e0a1a8
+     - base, final
+     - +10.96
+     - 0
+     - +8.04
+     - -
+     - 0
+     - 18,685
+     - sp-01.rst
+   * - full-11
+     - 0e0a1a8 (clean clone)
+     - record attempt, stopped at equiv
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - sp-01.rst
+   * - sp-03
+     - 3679f9f draft
+     - base, final
+     - +13.16
+     - 0
+     - +7.91
+     - -
+     - 0
+     - -
+     - sp-01.rst
+   * - sp-04
+     - 3679f9f
+     - base, final
+     - +15.16
+     - 0
+     - +8.07
+     - -
+     - 0
+     - 18,693
+     - sp-01.rst
+   * - so-base-02
+     - 3679f9f (working checkout)
+     - sign-off of sp-04
+     - +24.14
+     - 0
+     - +0.11
+     - -
+     - 0 (deck)
+     - -
+     - sp-01.rst
+   * - sp-07
+     - 2181326
+     - base, final
+     - +15.16
+     - 0
+     - +8.07
+     - -
+     - 0
+     - 18,693
+     - sp-01.rst
+   * - full-12
+     - 3679f9f (clean clone)
+     - make signoff-1.1, release 1.1
+     - +14.27
+     - 0
+     - +4.77
+     - -
+     - 0 (deck)
+     - -
+     - full-12.rst
+   * - mo-01 to mo-06
+     - base layouts
+     - metal-only trials
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - mo-01.rst
 
 WNS and hold are the flow's own reports for layout runs and sign-off's
 figures (worst over both modes and corners) for sign-off runs. Area is the
@@ -483,3 +593,9 @@ The gr runs are trials of the 1.6 GHz grade at 625 ps with the router's
 estimates and extraction (runs/gr-01.rst); rel11-625 is release 1.1's routed
 layout timed at 625 ps, with no layout change. tg-08 and tg-09 ran on the grade's
 layout in full-09 and full-10.
+The sp runs are layouts of the release 1.3 base with its spares, to the
+final layout, with the flow's own slacks on the router's extraction;
+so-base-01 and so-base-02 are sign-off runs on them in the working
+checkout, and fp-01 the fingerprint check of releases 1.0 and 1.2 after the
+flow was made one for every release (runs/sp-01.rst). The mo runs are the
+metal-only trials on scratch copies of the base (runs/mo-01.rst).

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. sp-01.rst    base trials sp-01 and sp-02, fingerprints fp-01
+.. sp-01.rst    base trials sp-01 to sp-07, fingerprints fp-01
 .. ============================================================================
 
-==============================================================
-sp-01 and sp-02: the ECO-ready base; fp-01: one flow rebuilt
-==============================================================
+===============================================================
+sp-01 to sp-07: the ECO-ready base; fp-01: one flow rebuilt
+===============================================================
 
 1. One flow for every release (fp-01)
 =====================================
@@ -93,9 +93,80 @@ slot's and stays, so the path was not changed. The finding of release 1.2,
 that closure depends on the draw, therefore holds for the tree stage and not
 for the final layout.
 
-5. What was not checked
+5. Sign-off of the first kits
+=============================
+
+A first record run (full-11, a clean clone of 0e0a1a8) rebuilt sp-02's
+layout exactly (same DEF sum) and releases 1.0 and 1.2 by their
+fingerprints, and then failed sign-off's equivalence check, as so-base-01
+had on sp-01. It was stopped there. so-base-01 (sp-01, in the working
+checkout) failed two checks besides the record, which had no rows yet:
+
+::
+
+  FAIL  constrained  17 of 19 items passed
+        fail endpoints/shift: 58 endpoints are unconstrained: g_lane[0].u_lane.s2_difference[11]$_DFF_P_/SI, ...
+  ERROR equiv        5 of 6 items passed
+        error registers: 58 of 14074 registers' next states are undecided: spare_b00_hi_flop_0, ...
+
+Both come from the spare clock gates' enables, which were tied low. Timing
+then sees the gates' outputs held, so the spare flops have no clock in
+either mode and the 58 flops that follow a spare in a chain have their
+scan inputs timed in no mode. The equivalence check cannot decide the next
+state of a spare that holds an unknown value and feeds a design flop's scan
+input. A metal-only edit of sp-02's layout that fed each spare gate's
+enable a constant 1 (through a spare inverter) passed the equivalence check
+(PASS, 6 of 6), and the kit's third tie cell, a TIEHIx1, now ties the
+enables high (commit 3679f9f). The spare flops then capture their tied 0
+every cycle, at the cost of their clock power.
+
+sp-03 (that kit with cfg_clk spares only in the band) read 42.3 um of
+reach for the cfg_clk kinds against 40 um, at register file cells in the
+channel at x = 88 to 121 um, where 123 of its flops sit, and repair's Vt
+swap had made one spare flop SLVT. sp-04 put the channel cluster u02 back
+to the cfg kind and kept the swap off the spares; its reach read 30.2 um
+for the tie-high against the bound of 30 um, whose derivation had missed
+the middle of the wide channels and the spread of a cluster, and the bound
+became 32 um. so-base-02 signed off sp-04's layout in the working checkout:
+every check passed but the record (29 passed), with setup +24.1 ps and hold
++0.1 ps (scan_en into lane 6 flops, shift mode, FF).
+
+6. Hold of the scan enable tree (sp-05 to sp-07)
+================================================
+
+Release 1.2's thin hold (+3.2 ps) had the same ends, and so-base-02 showed
+the cause. The last repair, on the routed layout, times the functional
+constraints, which hold scan_en at 0, so nothing after routing times the
+scan enable tree. Its input delay at FF counts from sign-off's reference
+register, which the clock reaches 12.6 ps before the mean arrival (149.4
+against 162.0 ps), while the flow's own timing read the same ends at
++13.3 ps.
+
+sp-05 freed scan_en in the routed repair, for hold alone, and changed
+nothing, since the flow saw those ends at +13.3 ps. sp-06 also took scan_en
+15 ps early and barred the scan inputs from the repair; the scan enable
+ends went to +29.5 ps on the flow's timing, but the scan inputs, which the
+repair had covered before, fell to +0.6 ps. sp-07 keeps the scan inputs in
+the repair (commit 2181326). The table below gives sp-04 and sp-07.
+
+==========================  ==============  ==============
+Figure                      sp-04           sp-07
+==========================  ==============  ==============
+Final setup / hold (flow)   +15.2 / +8.1    +15.2 / +8.1
+scan_en into SE, FF (flow)  +13.3           +30.2
+==========================  ==============  ==============
+
+The routed repair inserted 909 hold buffers in sp-07 (897 ends under its
+margin, most of them scan enable pins) against 169 in sp-05. They sit on the
+scan_en tree, which does not switch in functional mode, and utilization
+stayed at 68.1%. The scan enable ends keep about 17 ps more than before on
+the flow's timing, and sign-off of sp-07's layout is the record run
+full-13.
+
+7. What was not checked
 =======================
 
-sp-01's sign-off (so-base-01) ran on the first kit and is not a record.
-sp-02 was not signed off by itself: its settings are those of commit
-0e0a1a8, which the record run full-11 built again from a clean clone.
+so-base-01 and so-base-02 ran in the working checkout and are not records.
+sp-05 and sp-06 were not signed off. The offset of sign-off's reference
+register was read on one layout; a later layout with another reference
+register can differ by a few ps.
