@@ -523,6 +523,35 @@ Liberty      same pins and arcs, delays of the new layout
 SDC          release 1.2's
 ===========  =====================================================================
 
+The base's views are made by `make base-views`. The tables below come from
+the views, logs and sign-off of the release record run full-13 and its
+target run tg-10, written by `make base-model-vs-flat
+base-integration-tables`. The clock trees reach the spare flops as well.
+
+.. include:: integration_tables_base.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+.. include:: integration_tables_base.rst
+   :start-after: .. begin model clocks
+   :end-before: .. end model clocks
+
+The scan chains hold the spare flops, 78 in all, none at the end of a chain.
+
+.. include:: integration_tables_base.rst
+   :start-after: .. begin chains
+   :end-before: .. end chains
+
+The power at 1.6 GHz and the static drop were computed as in section 13.
+
+.. include:: integration_tables_base.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+.. include:: integration_tables_base.rst
+   :start-after: .. begin drop
+   :end-before: .. end drop
+
 14.1 Spares
 -----------
 

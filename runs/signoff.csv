@@ -37,6 +37,25 @@ fayette_lin_1g6,setup_slack_ns,0.018267
 fayette_lin_1g6,synth_cells,53554
 fayette_lin_1g6,timed_endpoints,73033
 fayette_lin_1g6,wire_length_um,361556
+fayette_lin_base,bench_cycles,7266
+fayette_lin_base,bench_idle_from_ns,393.441
+fayette_lin_base,bench_idle_to_ns,4303.44
+fayette_lin_base,bench_latency_cycles,17
+fayette_lin_base,bench_pixels_per_cycle,8
+fayette_lin_base,bench_steady_from_ns,756.521
+fayette_lin_base,bench_steady_to_ns,4441.78
+fayette_lin_base,cell_area_um2,10148.8
+fayette_lin_base,core_area_um2,27440.6
+fayette_lin_base,die_area_um2,29518.9
+fayette_lin_base,excepted_endpoints,0
+fayette_lin_base,exceptions,1
+fayette_lin_base,hold_slack_ns,0.005137
+fayette_lin_base,period_ns,0.625
+fayette_lin_base,power_mw,82.6491
+fayette_lin_base,setup_slack_ns,0.024142
+fayette_lin_base,synth_cells,53554
+fayette_lin_base,timed_endpoints,73319
+fayette_lin_base,wire_length_um,369237
 fayette_lin_eco1,bench_cycles,7266
 fayette_lin_eco1,bench_idle_from_ns,426.123
 fayette_lin_eco1,bench_idle_to_ns,4660.91
