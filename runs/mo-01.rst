@@ -60,7 +60,8 @@ mo-04    full-11             b00_hi    sign-off's frozen (base_layers), routing,
                                        timing: frozen, routing, slack passed;
                                        electrical failed (port_buffers)
 mo-05    sp-04               b00_hi    as mo-04 on the kit with tied-high
-                                       enables, after the fixes below
+                                       enables, after the fix below: every
+                                       check run passed (10 of 10)
 mo-06    release record run  b00_hi    the trial of the release layout
 =======  ==================  ========  ==========================================
 
@@ -69,6 +70,21 @@ the spare gates with no buffer between. Hold repair had made their input
 buffers delay cells (HB1xp67, HB2xp67), and the trial took only a BUF as a
 port buffer, so it wired the port nets themselves. The trial now takes the
 net behind a port's buffer or delay cell.
+
+mo-05's sign-off compared the trial with the routed base it started from.
+The frozen check kept base_layers, ports, pins, pin order and outline, and
+its figures show that only wires changed:
+
+::
+
+  PASS  frozen       5 of 5 items passed
+  cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 19
+  SIGNOFF PARTIAL fayette_lin_base_trial (not signed off): 10 passed
+
+The routing, parasitics, electrical, slack, corners, clocks, constrained,
+sdc and exceptions checks passed too, at setup +24.1 ps and hold +0.1 ps,
+which are the base's own (sp-04's hold was the scan enable ends that
+sp-07 then repaired).
 
 3. Spare paths
 ==============
