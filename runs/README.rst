@@ -567,6 +567,26 @@ in this folder, named after the run.
      - 0 (deck)
      - -
      - full-12.rst
+   * - full-13
+     - 596a4f6 (clean clone)
+     - record sign-off of release 1.3
+     - +24.14
+     - 0
+     - +5.14
+     - -
+     - 0 (deck)
+     - -
+     - full-13.rst
+   * - full-14
+     - 82cb35d (clean clone)
+     - release sign-off of release 1.3
+     - +24.14
+     - 0
+     - +5.14
+     - -
+     - 0 (deck)
+     - -
+     - full-14.rst
    * - mo-01 to mo-06
      - base layouts
      - metal-only trials
@@ -599,3 +619,4 @@ so-base-01 and so-base-02 are sign-off runs on them in the working
 checkout, and fp-01 the fingerprint check of releases 1.0 and 1.2 after the
 flow was made one for every release (runs/sp-01.rst). The mo runs are the
 metal-only trials on scratch copies of the base (runs/mo-01.rst).
+tg-10 and tg-11 ran on the base's layout in full-13 and full-14.

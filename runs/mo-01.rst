@@ -62,7 +62,9 @@ mo-04    full-11             b00_hi    sign-off's frozen (base_layers), routing,
 mo-05    sp-04               b00_hi    as mo-04 on the kit with tied-high
                                        enables, after the fix below: every
                                        check run passed (10 of 10)
-mo-06    release record run  b00_hi    the trial of the release layout
+mo-06    full-13 (= full-14)  b00_hi   the trial of the release layout: every
+                                       check run passed (10 of 10), 0 cells
+                                       changed, 19 nets rerouted
 =======  ==================  ========  ==========================================
 
 mo-04's electrical check failed on csr_awvalid and csr_bready, which met
@@ -102,6 +104,11 @@ flop to csr_bresp[1]               +373.4 ps    -
 
 4. What a later ECO must watch
 ==============================
+
+On the release layout (mo-06), sign-off read the new D path's hold at FF
+at +4.6 ps (csr_awaddr[11] into the spare flop), the worst of the trial
+layout, against +6.9 ps on the flow's extraction; setup stayed at the
+base's +24.1 ps.
 
 A port's buffer may be a delay cell after hold repair, and a fix must wire
 behind it. The D hold of a new flop fed from a port or a nearby flop is
