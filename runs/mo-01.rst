@@ -62,7 +62,7 @@ mo-04    full-11             b00_hi    sign-off's frozen (base_layers), routing,
 mo-05    sp-04               b00_hi    as mo-04 on the kit with tied-high
                                        enables, after the fix below: every
                                        check run passed (10 of 10)
-mo-06    full-13 (= full-14)  b00_hi   the trial of the release layout: every
+mo-06    full-13, full-14    b00_hi    the trial of the release layout: every
                                        check run passed (10 of 10), 0 cells
                                        changed, 19 nets rerouted
 =======  ==================  ========  ==========================================
