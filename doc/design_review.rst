@@ -455,8 +455,8 @@ IR drop near the SRAMs, hold on a new Vt mix, scan chain order or sign-off.
 6. Review of the spare-cell plan
 ================================
 
-The spare-cell plan of release 1.3 (base/README.rst) was reviewed by a
-review that took no part in the plan and got the requirements, the grade's
+The spare-cell plan of release 1.3 (ECO-ready base: the plan) was reviewed
+by a review that took no part in the plan and got the requirements, the grade's
 limits, the plan, the kit and the script that creates the spares. It worked
 a fix of a few gates in a lane, in the sheet loop and in the register file,
 a fix that needs a flop, the spares' leakage and clock power against the
@@ -494,7 +494,7 @@ check, run or trial that covers each case.
        finer pattern the review proposed (four gates every 5 um in the
        lanes) was not taken: it would not make the lanes' critical paths
        fixable in metal, and it would triple the clusters.
-     - reach check of full-11; plan section 3
+     - reach check of full-13 (tg-10); plan section 3
    * - 45
      - Spare flops and clock gates are not timed in functional mode, since
        their gates are held off: the enable's setup and the new D path's hold
@@ -514,7 +514,7 @@ check, run or trial that covers each case.
      - cfg_clk spares stand only among the register file's flops: in the
        band west of x = 120 um and in the channel at x = 88 to 121 um, where
        123 of its flops sit (13 clusters).
-     - sp-02 and full-11 (tree logs, sign-off clocks and slack)
+     - sp-02 to sp-07 (tree logs); full-13 (clocks, slack)
    * - 47
      - The plan understated the kit's limits: a configuration field read at
        lane 7 is 290 um from the nearest cfg_clk spare flop, the flop has QN
@@ -530,15 +530,17 @@ check, run or trial that covers each case.
      - medium
      - The trial runs only the frozen, routing and timing checks, and its
        record says so. A later ECO patches the RTL and proves its netlist.
-     - trial sign-off mo-04; runs/mo-01.rst
+     - trial sign-offs mo-04 to mo-06 (run record mo-01)
    * - 49
      - Structure and equivalence had not run on a layout with 624 open
        outputs, 78 tie cells, 78 flops that never clock and 52 clock gates
        held off.
      - medium
-     - Sign-off's structure and equivalence checks run on the base; no entry
-       was added for the spares, since neither reports them.
-     - so-base-01 and full-11 (structure, equiv, rtl); base-equiv
+     - Sign-off's structure and equivalence checks run on the base. The
+       structure check passed with no entry. The equivalence check failed
+       on 58 spare flops while their gates were held off (so-base-01) and
+       passed once the gates' enables were tied high; no entry was added.
+     - so-base-02 and full-13 (structure, equiv, rtl); make base-equiv
    * - 50
      - The idle cost was stated against the whole block's power; the idle
        target counts standard cells only (6.2 mW against 47.1 mW), and the
@@ -552,7 +554,7 @@ check, run or trial that covers each case.
      - low
      - The stitcher moves the last ordinary flop of a chain to its end when
        the chain would end on a spare.
-     - scan chains of full-11; scan shift target
+     - scan chains of full-13; scan shift target of tg-10
    * - 52
      - The plan's figures differed from the layout (cluster count, channel
        widths, cluster leakage).

@@ -505,7 +505,7 @@ section 11.2.
 ===================================
 
 Release 1.3 is release 1.2 laid out anew with 871 spare cells in 39
-clusters (base/README.rst), made by `base/base.mk` in
+clusters (ECO-ready base: the plan), made by `base/base.mk` in
 ``build/fayette_lin_base``. Its function, register map, clocks, port budgets
 and slot are release 1.2's, the netlist before layout is release 1.2's
 synthesis, and the sign-off's frozen check compares the outline, ports,
@@ -620,7 +620,8 @@ routed. The trial of run record mo-01 shows the method on a scratch copy.
 ==============
 
 * Hold inside the block meets by +4.8 ps at sign-off in releases 1.0 and
-  1.1, and by +3.2 ps in release 1.2 (scan_en into lane flops, shift mode).
+  1.1, by +3.2 ps in release 1.2 (scan_en into lane flops, shift mode) and
+  by +5.1 ps in release 1.3 (pix_tdata[149] into lane 6).
   A top level that times the block flat with another extraction can read
   less. The tables are
   refreshed from a new layout with `make integration-tables`.

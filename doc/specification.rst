@@ -872,8 +872,8 @@ of section 18, and the netlist before layout is release 1.2's synthesis.
 
 The spares are 871 cells in 39 clusters placed on a regular pattern over
 the core: gates of ten kinds, tie cells, and per cluster two scan flops
-behind a clock gate (base/README.rst gives the kit, its count and its
-pattern). They carry no function. Gate inputs and flop D pins are tied low
+behind a clock gate (the plan of the ECO-ready base gives the kit, its count
+and its pattern). They carry no function. Gate inputs and flop D pins are tied low
 and gate outputs are open, so the outputs of the block are those of release
 1.2 in every mode. The spare flops are clocked through their gates, whose
 enables are tied high, capture a tied 0 every cycle in functional mode and
