@@ -884,3 +884,61 @@ Every standard cell lies within 32 um (Manhattan) of a spare of each kind,
 and every register-file cell within 40 um of a cfg_clk spare flop and gate.
 A metal-only fix keeps every cell and its place, fill included, and the
 integration datasheet (section 14) gives what such a fix can and cannot do.
+
+20. Release 1.4: error responses
+================================
+
+20.1 Responses
+--------------
+
+Release 1.4 answers a register-bus access that the register map refuses
+with SLVERR (2'b10) and reads ID as 0x464C0102. All other behaviour is that
+of section 19, and the layout is release 1.3's with spare cells connected in
+metal and vias alone.
+
+A write is accepted when its word address (bits 11:2) holds STATUS or one of
+the seven writable registers of a head (offsets +0x00 to +0x18). A write to
+a read-only register (ID, the five counts and each head's LINE_STATUS) or to
+a word that holds no register is refused. A read is accepted when its word
+holds a register: the seven global registers 0x000 to 0x018 and the eight
+registers of each head. The responses are listed below.
+
+=====================  ================================  ========  =======
+Byte address           Register                          BRESP     RRESP
+=====================  ================================  ========  =======
+0x000                  ID                                SLVERR    OKAY
+0x004                  STATUS                            OKAY      OKAY
+0x008 to 0x018         counts (five)                     SLVERR    OKAY
+0x01C to 0x0FC         none                              SLVERR    SLVERR
+0x100 + 0x20 h         head h, BLACK to TRIGGER          OKAY      OKAY
++ 0x00 to 0x18
+0x100 + 0x20 h + 0x1C  head h, LINE_STATUS               SLVERR    OKAY
+0x200 to 0xFFC         none                              SLVERR    SLVERR
+=====================  ================================  ========  =======
+
+A refused write changes no register and a refused read returns zero, as
+before. The response depends on the address alone: a write with no strobe
+set is answered OKAY at a writable register and SLVERR elsewhere. Response
+bit 0 is always 0.
+
+20.2 Timing and reset
+---------------------
+
+The write response code is taken at the write commit, the cycle in which
+the address and the data are both present (section 8.1 and the interface
+specification), and the read response code at the read accept, together
+with the read data. Each code holds until the next access of its kind, so a
+response held by BREADY or RREADY low keeps its code, and a read and a write
+in the same cycle each get their own. Handshakes, response timing and order
+are release 1.3's. cfg_rst_n clears both codes to OKAY together with BVALID
+and RVALID.
+
+20.3 Implementation
+-------------------
+
+Each code is a flag register on cfg_clk behind its own clock gate, loaded at
+the commit or accept and in reset. In release 1.4 the flags, their gates
+and the decode are spare cells of release 1.3 wired in metal and vias, and
+the ID bits 1:0 are changed by two spare gates in front of the read data
+register. No cell of release 1.3 is added, removed, resized or moved (the
+release 1.4 ECO plan gives the gates, the spares and the goals).
