@@ -283,7 +283,7 @@ CI_FUNCTION   ?= lock,design,bench
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-layout ci-slack check-slack-bad
 
 ci: ci-model ci-function bench-random-init ci-flow ci-early ci-layout check-floorplan check-floorplan-bad ci-slack check-slack-bad \
-    ci-eco1 ci-grade ci-base
+    ci-eco1 ci-grade ci-base ci-eco2
 	@echo "ci: passed"
 
 # The committed cases must be exactly what the generator writes
@@ -319,15 +319,15 @@ bench-random-init:
 	  BENCH_MODELS=tb/fakeram_256x64.sv BENCH_SEEDS="$(BENCH_SEEDS)" BENCH_JOBS=$(BENCH_JOBS) DESIGN_JSON=$(DESIGN_JSON) \
 	  scripts/bench_random_init.sh $(BENCH_RANDOM_OUT)
 
-# make signoff is the newest release's whole sign-off, release 1.3 (the
-# ECO-ready base, base/base.mk); signoff-1.2 is the 1.6 GHz grade's
-# (grade/grade.mk). Release 1.1's: release 1.0's layout is rebuilt and
+# make signoff is the newest release's whole sign-off, release 1.4 (error
+# responses in metal, eco2/eco2.mk); signoff-1.3 is the ECO-ready base's
+# (base/base.mk) and signoff-1.2 the 1.6 GHz grade's (grade/grade.mk). Release 1.1's: release 1.0's layout is rebuilt and
 # changed by the ECO, then the command's every check runs on the ECO's
 # configuration, then the project's own target scripts on that layout.
 .PHONY: signoff signoff-1.1 signoff-1.0
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-1.3
+signoff: signoff-1.4
 
 signoff-1.1: eco1
 	@$(SIGNOFF) run $(ECO_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_eco1; \
@@ -642,5 +642,6 @@ integration-tables:
 include eco/eco.mk
 include grade/grade.mk
 include base/base.mk
+include eco2/eco2.mk
 
 FORCE:
