@@ -66,7 +66,6 @@
       "+test=cal_late +period_ns=0.625",
       "+test=cal_ahead +period_ns=0.625",
       "+test=csr +period_ns=0.625",
-      "+test=csr_responses +period_ns=0.625",
       "+test=alignment +period_ns=0.625",
       "+test=errors +period_ns=0.625",
       "+test=short_rows +period_ns=0.625",

@@ -246,3 +246,4 @@ ci-eco2: eco2-src
 	@$(MAKE) --no-print-directory eco2-model-test
 	@$(MAKE) --no-print-directory eco2-bench
 	@$(MAKE) --no-print-directory eco2-bench-bad
+include eco2/function.mk
