@@ -569,3 +569,135 @@ and shift-mode hold at the spare flops of +3.9 ps. It did not run sign-off,
 the project's power, scan or four-state scripts, or a layout run, and it did
 not separate the hold buffers that the spares cost from the draw of the
 layout.
+
+7. Review of the error responses (release 1.4)
+==============================================
+
+The change of release 1.4 and its ECO plan (release 1.4 ECO plan) were
+reviewed by a review that took no part in them and got the requirements,
+the grade's limits, the specification and interface specification, the
+plan, the connection list, the RTL patch, the stage script and the
+sign-off configuration, with the results of trial eco2-03. It worked the
+cases of the function (write orders, held responses, a read with a write,
+reset while a response is held, the edges of the map, every head's
+LINE_STATUS, a write without strobes, ID) through the RTL and the gate list,
+evaluating the gates against the RTL for every word address and handshake
+state (65,536 cases, no mismatch), and the cases of the ECO (clusters and
+distances, hold at FF of each new path, port buffers, scan and clock gate of
+the used flops, spares left, the reused nets of the plan, reset polarity,
+frozen table and goals). It did not run sign-off, the simulator, the
+equivalence checker or a layout step. The last column names the run or test
+that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 53
+     - The layout of eco2-03 used both OR2s of clusters b00_hi and b00_lo,
+       and the OR2 reach of the spares left was then 36.26 um at input4334,
+       beyond the bound of 32 um.
+     - high
+     - The read flag's load is an AO21 of b00_lo with both AND inputs
+       joined, which keeps that cluster's OR2. The reach of what is left
+       is checked on the final layout with the used spares taken out.
+     - trial eco2-04; make eco2-reach in the target runs of the record
+       and release runs
+   * - 54
+     - The model and bench patches were empty: the bench still expected ID
+       0x464C0101 and failed on any response but OKAY, so no test covered
+       the new function.
+     - high
+     - The model answers each access with its code, and the bench checks
+       every response against a map written from the specification and
+       cross-checked with the model. The csr run adds the response steps:
+       write orders, held responses, a read with a write, reset while held,
+       the edges of the map, the read-only registers, writes without
+       strobes and a sweep of all 1,024 words.
+     - make eco2-bench and eco2-bench-bad; sign-off bench, coverage,
+       mutants and gatesim (so-eco2-03 and the record run)
+   * - 55
+     - ci-eco2 named targets that no makefile defined, so make ci would
+       fail on landing.
+     - high
+     - eco2/function.mk defines eco2-model-test, eco2-bench and
+       eco2-bench-bad.
+     - CI on the landed main
+   * - 56
+     - The RTL's flags are enable registers, while the layout's are spare
+       flops behind spare clock gates with other names, so the equivalence
+       checks must pair registers that differ in name and clocking.
+     - medium
+     - No change: sign-off's equiv and rtl checks pair renamed registers and
+       prove clock gates as enables. The specification's section 20.3 now
+       separates the register from its layout.
+     - sign-off equiv and rtl on eco2-03 (so-eco2-01) and eco2-04
+       (so-eco2-02): both passed
+   * - 57
+     - The interface specification and the integration datasheet still said
+       that every response is OKAY, and the specification's register map
+       did not point to the new section.
+     - medium
+     - Interface specification section 7 and integration datasheet section
+       15 describe release 1.4; the register map and the model arcs point
+       to them.
+     - document review
+   * - 58
+     - The plan and the sign-off configuration swapped the counts of new
+       nets and of nets gaining a load.
+     - low
+     - Corrected: 19 new, 13 losing a pin, 20 gaining a load, 52 in all.
+     - eco_nets.txt of the stage
+   * - 59
+     - The plan gave the wrong cell as the reason for keeping b00_lo's OR2.
+     - low
+     - The plan names input4334.
+     - eco2-reach report
+   * - 60
+     - The stage limits the change's global routes to M2 to M4 under a
+       comment that spoke of the frozen check's layers.
+     - low
+     - The comment and the plan state that the global routes are kept low
+       and that the detailed router may detour on every signal layer.
+     - eco_layers.csv of the stage
+   * - 61
+     - Read data bit 0 became cfg_clk's worst setup path (+34.75 ps) through
+       a 30 um wire from the existing inverter of the ID select.
+     - low
+     - The spare inverter of b03_hi inverts the ID select beside the flops.
+     - trial eco2-04 (+60.52 ps)
+   * - 62
+     - The stage times the new paths in the functional mode only.
+     - low
+     - The plan says that shift mode is left to sign-off, which times both
+       modes at both corners.
+     - sign-off slack and corners
+   * - 63
+     - The specification's section 19 described every cluster as two flops
+       behind one gate, where 13 clusters hold a core_clk and a cfg_clk flop
+       with a gate each.
+     - low
+     - Corrected.
+     - document review
+
+The review found the gate list equal to the patched RTL in every case it
+worked, the reused nets of the plan with the stated functions, net1090 an
+active-high copy of the register file's reset, the response port buffers
+plain BUFx2 cells (no delay cells), and the new paths' hold at FF between
+52 and 77 ps on eco2-03, far from the trial's +4.6 ps, because each D path
+runs through the existing decoders. The two used flops stay in their chains
+on cfg_clk and their gates' test enables stay on scan_en.
+
+The bench work added these notes. The bench checks that each code holds
+while its valid is low, which the specification states and AXI does not
+require. An access taken in the one or two cfg edges after cfg_rst_n falls,
+before the reset register acts, loads a code that the reset then clears;
+the bench does not check codes in that window. The bench's register model
+ignores a write whose address bits 1:0 are not zero, while the block
+decodes bits 11:2 only, so the response steps use such addresses only for
+refused writes and writes without strobes.

@@ -330,8 +330,9 @@ group of ports is given below for the models of |RUN|.
 A setup or hold figure is the time before or after the edge at the clock pin
 for which data must be stable at the input pin, and a clock-to-output figure
 counts from the edge at the clock pin. The address bits 1:0 are ignored by
-the register file and the responses are always OKAY, so those pins have no
-arcs.
+the register file and the responses are always OKAY up to release 1.3, so
+those pins have no arcs there. Release 1.4 adds clock-to-output arcs on
+`csr_bresp[1]` and `csr_rresp[1]` (section 15).
 
 .. include:: integration_tables.rst
    :start-after: .. begin unmodelled
@@ -616,7 +617,80 @@ flop has QN only and no reset, and there is no delay cell, so the fix's own
 timing must show its enable setup and its D hold at FF before it is
 routed. The trial of run record mo-01 shows the method on a scratch copy.
 
-15. Open items
+15. Release 1.4, error responses
+================================
+
+Release 1.4 answers a refused register-bus write or read with SLVERR and
+reads ID 0x464C0102 (fayette_lin block specification, section 20, and
+interface specification, section 7). It was made on release 1.3's routed
+layout in metal and vias alone, through 23 of its spare cells, by
+`eco2/eco2.mk` in ``build/eco2`` (release 1.4 ECO plan). No cell was added,
+removed, resized or moved. The views change as follows.
+
+===========  =====================================================================
+View         Change against release 1.3
+===========  =====================================================================
+GDS          new wires and vias on M1 to M7 for 52 nets; cells, fill and the
+             power mesh on M8 and M9 unchanged
+LEF          unchanged: same pins, same blockages
+Netlist      the same instances; 23 spares connected, 19 new nets, the
+             response ports driven by the flags instead of the tie
+SPEF         extracted again from the changed layout
+Liberty      new clock-to-output arcs on csr_bresp[1] and csr_rresp[1] from
+             cfg_clk; other arcs with the delays of the changed layout
+SDC          release 1.3's
+===========  =====================================================================
+
+The views of release 1.4 are made by `make eco2` under the same names as
+those of section 9. The register map changes as listed below.
+
+===========================  =====================================================
+Register or port             Change in release 1.4
+===========================  =====================================================
+ID (0x000)                   reads 0x464C0102
+csr_bresp[1]                 1 (SLVERR) for a write to a read-only word or to a
+                             word without a register
+csr_rresp[1]                 1 (SLVERR) for a read of a word without a register
+csr_bresp[0], csr_rresp[0]   0, as before
+===========================  =====================================================
+
+15.1 Spares left
+----------------
+
+The hand-off list doc/spare_cells_1.4.csv (written by `make eco2-spare-list`
+from release 1.4's final DEF) marks the 23 used spares. The used spares are
+the cfg_clk flop and gate of clusters b00_hi and b00_lo, gates of b00_hi,
+b00_lo and b02_hi, and the inverter, AND2 and OR2 of b03_hi. The changed
+layers and connections are in doc/eco2_layers.csv and
+doc/eco2_connections.csv (`make eco2-docs`).
+
+With these spares gone, every standard cell still lies within 32 um of a
+spare gate of each kind and every register-file cell within 40 um of a
+cfg_clk flop and gate, but no unused cfg_clk flop is left west of x = 33
+um. The table below gives the reach of each kind that the change used,
+before and after it, from `make eco2-reach`.
+
+=======  ===========  ==========  =====  ======
+Kind     Before (um)  After (um)  Bound  Result
+=======  ===========  ==========  =====  ======
+nand2    28.89        30.56       32     PASS
+nor2     29.43        30.86       32     PASS
+or2      28.97        31.16       32     PASS
+and2     28.81        28.81       32     PASS
+ao21     29.21        29.21       32     PASS
+inv      29.08        29.08       32     PASS
+mux      28.59        28.59       32     PASS
+cflop    25.81        35.26       40     PASS
+cicg     25.89        34.16       40     PASS
+=======  ===========  ==========  =====  ======
+
+The figures are those of trial eco2-04 (run record eco2-01), whose layout
+the record and release runs rebuilt unchanged. A later fix in the west end
+of the register file has the cfg_clk flops of b01 (x = 33 um) as its
+nearest, and the register file's cells near the ports lie up to 35 um from
+them.
+
+16. Open items
 ==============
 
 * Hold inside the block meets by +4.8 ps at sign-off in releases 1.0 and

@@ -94,10 +94,12 @@ channels.
   together.
 * The write commits at the cfg edge at which the later of the two is
   accepted, and `csr_bvalid` is high from that edge until the response is
-  accepted. `csr_bresp` is OKAY.
+  accepted. In releases 1.0 to 1.3 `csr_bresp` is OKAY; release 1.4 answers
+  a refused write with SLVERR (section 7).
 * `csr_arready` is high while no read response is pending. At the cfg edge of
   the address handshake the read data is registered, and `csr_rvalid` is high
-  from that edge until the response is accepted. `csr_rresp` is OKAY.
+  from that edge until the response is accepted. In releases 1.0 to 1.3
+  `csr_rresp` is OKAY; release 1.4 answers a refused read with SLVERR.
 
 3.2 Requests that meet
 ----------------------
@@ -255,3 +257,58 @@ GALVO_TIMEOUT_COUNT. cfg_rst_n sets every T to zero, which the next counted
 row reads, and leaves the count, the valid bits, the status bit and the
 counter as they are, so a position made invalid before the reset stays
 invalid until the next sample of its head.
+
+7. Release 1.4: error responses
+===============================
+
+7.1 Responses
+-------------
+
+Release 1.4 answers each register-bus access with OKAY or SLVERR by its
+word address (bits 11:2), as the table below gives. ID reads 0x464C0102.
+The function is in the block specification, section 20.
+
+=====================  ==========================  ========  =======
+Byte address           Register                    BRESP     RRESP
+=====================  ==========================  ========  =======
+0x000                  ID                          SLVERR    OKAY
+0x004                  STATUS                      OKAY      OKAY
+0x008 to 0x018         the five counts             SLVERR    OKAY
+0x01C to 0x0FC         none                        SLVERR    SLVERR
+0x100 + 0x20 h         head h, BLACK to TRIGGER    OKAY      OKAY
++ 0x00 to 0x18
+0x100 + 0x20 h + 0x1C  head h, LINE_STATUS         SLVERR    OKAY
+0x200 to 0xFFC         none                        SLVERR    SLVERR
+=====================  ==========================  ========  =======
+
+The write code is taken at the cfg edge at which the write commits (section
+3.1), whatever the strobes, and the read code at the edge of the address
+handshake, with the read data. Each is presented with its valid and holds
+until the next write or read, so a response held by `csr_bready` or
+`csr_rready` low keeps its code. Response bit 0 is always 0. A refused write
+changes no register and a refused read returns zero, as in earlier
+releases.
+
+7.2 Requests that meet
+----------------------
+
+The outcome of each pair of requests that can meet on the responses is
+given below.
+
+==========================================  ==========================================================
+Requests                                    Outcome
+==========================================  ==========================================================
+a read and a write at one cfg edge          each gets the code of its own address
+a refused write and a later accepted        the second response carries OKAY; the first keeps SLVERR
+write, the first response held              until it is accepted, since the second cannot commit
+                                            while `csr_bvalid` is high
+address and data of a write in either       the code follows the address as committed, held or live
+order or together
+==========================================  ==========================================================
+
+7.3 Resets
+----------
+
+cfg_rst_n clears `csr_bvalid` and `csr_rvalid` and both codes to OKAY. A
+response held when cfg_rst_n is asserted is lost, as in earlier releases.
+core_rst_n does not act on the register bus.

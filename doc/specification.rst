@@ -359,7 +359,8 @@ again, and the next row waits until it is armed.
 The register file is on cfg_clk. Registers are 32 bits wide at 4-byte aligned
 addresses, and address bits 1:0 are ignored. Write strobes are honoured per
 byte. Reads of unmapped addresses return zero and writes to them and to
-read-only registers are ignored, all with an OKAY response. Reset values apply
+read-only registers are ignored, all with an OKAY response up to release
+1.3 and with SLVERR from release 1.4 (section 20). Reset values apply
 after cfg_rst_n. Status bits and counters are held on core_clk and read over
 the synchronous core-to-cfg path.
 
@@ -871,8 +872,10 @@ alone. Its function, modes, clocks, port budgets, slot and limits are those
 of section 18, and the netlist before layout is release 1.2's synthesis.
 
 The spares are 871 cells in 39 clusters placed on a regular pattern over
-the core: gates of ten kinds, tie cells, and per cluster two scan flops
-behind a clock gate (the plan of the ECO-ready base gives the kit, its count
+the core: gates of ten kinds and tie cells in every cluster, two core_clk
+scan flops behind one clock gate in 26 clusters, and in the 13 clusters
+among the register file one core_clk flop and one cfg_clk flop, each behind
+its own clock gate (the plan of the ECO-ready base gives the kit, its count
 and its pattern). They carry no function. Gate inputs and flop D pins are tied low
 and gate outputs are open, so the outputs of the block are those of release
 1.2 in every mode. The spare flops are clocked through their gates, whose
@@ -925,8 +928,8 @@ bit 0 is always 0.
 ---------------------
 
 The write response code is taken at the write commit, the cycle in which
-the address and the data are both present (section 8.1 and the interface
-specification), and the read response code at the read accept, together
+the address and the data are both present (interface specification,
+section 3.1), and the read response code at the read accept, together
 with the read data. Each code holds until the next access of its kind, so a
 response held by BREADY or RREADY low keeps its code, and a read and a write
 in the same cycle each get their own. Handshakes, response timing and order
@@ -936,9 +939,9 @@ and RVALID.
 20.3 Implementation
 -------------------
 
-Each code is a flag register on cfg_clk behind its own clock gate, loaded at
-the commit or accept and in reset. In release 1.4 the flags, their gates
-and the decode are spare cells of release 1.3 wired in metal and vias, and
-the ID bits 1:0 are changed by two spare gates in front of the read data
-register. No cell of release 1.3 is added, removed, resized or moved (the
+Each code is a flag register on cfg_clk, loaded at the commit or accept and
+in reset. In the layout of release 1.4 each flag is a spare flop of release
+1.3 behind its spare clock gate, whose enable is the load, and the decode
+is built of spare gates, all wired in metal and vias. The ID bits 1:0 are
+changed by three spare gates in front of the read data register. No cell of release 1.3 is added, removed, resized or moved (the
 release 1.4 ECO plan gives the gates, the spares and the goals).

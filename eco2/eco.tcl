@@ -17,7 +17,8 @@ set final_dir   $results_dir/final
 file mkdir $reports_dir $final_dir
 set block [ord::get_db_block]
 
-# The change routes on the layers that its frozen check allows
+# The change's global routes are kept low; the detailed router may still
+# detour on any signal layer
 set eco_layers $::env(ECO_LAYERS)
 set_routing_layers -signal $eco_layers -clock $clock_layers
 dict for {layer adjustment} $route_adjustments {

@@ -88,8 +88,8 @@ reason = "the error responses and the new ID are wired through spare cells of re
 # Goals of the change
 # ----------------------------------------------------------------------------
 
-# No cell may change. The connection list touches 52 nets: 21 new ones, 13
-# that lose a pin to the change and 18 that gain a load. The router may move
+# No cell may change. The connection list touches 52 nets: 19 new ones, 13
+# that lose a pin to the change and 20 that gain a load. The router may move
 # a few neighbouring wires to make way, so 8 more are allowed.
 [[goal]]
 figure = "cells_added"
