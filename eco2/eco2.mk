@@ -179,7 +179,7 @@ ECO2_CFG := signoff/fayette_lin_eco2.toml
 # release 1.3's layout is the start of the frozen check. The project's own
 # equivalence check runs after sign-off and the target scripts, and fails
 # the target as they do.
-signoff-1.4: eco2-views eco2-changes fingerprints
+signoff-1.4: eco2-synth eco2-views eco2-changes fingerprints
 	@$(SIGNOFF) run $(ECO2_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_eco2; \
 	  status=$$?; $(MAKE) check-targets-eco2 || status=1; $(MAKE) eco2-equiv || status=1; exit $$status
 
