@@ -191,6 +191,22 @@ check-targets-eco2: eco2-src
 	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625
 	@$(MAKE) --no-print-directory eco2-reach
 
+# ----------------------------------------------------------------------------
+# Integration datasheet tables of the change
+# ----------------------------------------------------------------------------
+
+.PHONY: eco2-model-vs-flat eco2-integration-tables
+
+ECO2_TARGET_VARS = BUILD=$(ECO2_BUILD) NETLIST=$(ECO2_FINAL).v SDC=$(BASE_SDC) FUNC_SDC=$(BASE_SDC) \
+                   TARGETS=$(ECO2_BUILD)/targets
+
+eco2-model-vs-flat:
+	@$(MAKE) --no-print-directory model-vs-flat $(ECO2_TARGET_VARS)
+
+eco2-integration-tables:
+	@$(MAKE) --no-print-directory integration-tables $(ECO2_TARGET_VARS) \
+	  SIGNOFF_RESULTS=build/signoff/fayette_lin_eco2 INTEGRATION_OUT=doc/integration_tables_eco2.rst
+
 endif
 
 # ----------------------------------------------------------------------------

@@ -597,6 +597,76 @@ in this folder, named after the run.
      - 0
      - -
      - mo-01.rst
+   * - eco2-01
+     - 01573c7
+     - release 1.4 ECO stage, stopped (DRT-0073)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco2-01.rst
+   * - eco2-02
+     - 01573c7
+     - release 1.4 ECO stage, routed
+     - +15.25
+     - 0
+     - +8.07
+     - -
+     - 0
+     - -
+     - eco2-01.rst
+   * - eco2-03
+     - 01573c7
+     - release 1.4 ECO stage, routed
+     - +15.10
+     - 0
+     - +8.07
+     - -
+     - 0
+     - -
+     - eco2-01.rst
+   * - so-eco2-01
+     - 01573c7
+     - sign-off of eco2-03, some checks, stopped before its report
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco2-01.rst
+   * - eco2-04
+     - f150a17
+     - release 1.4 ECO stage, routed
+     - +15.07
+     - 0
+     - +8.07
+     - -
+     - 0
+     - -
+     - eco2-01.rst
+   * - so-eco2-02
+     - f150a17
+     - sign-off of eco2-04, every check, bench not yet patched
+     - +24.14
+     - 0
+     - +5.26
+     - -
+     - 0 (deck)
+     - -
+     - eco2-01.rst
+   * - so-eco2-03
+     - eeac735
+     - sign-off of eco2-04, function checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco2-01.rst
 
 WNS and hold are the flow's own reports for layout runs and sign-off's
 figures (worst over both modes and corners) for sign-off runs. Area is the
@@ -620,3 +690,7 @@ checkout, and fp-01 the fingerprint check of releases 1.0 and 1.2 after the
 flow was made one for every release (runs/sp-01.rst). The mo runs are the
 metal-only trials on scratch copies of the base (runs/mo-01.rst).
 tg-10 and tg-11 ran on the base's layout in full-13 and full-14.
+The eco2 runs are trials of the release 1.4 ECO stage on release 1.3's
+layout in the working checkout, with the flow's slacks on the router's
+extraction, and so-eco2-01 to so-eco2-03 sign-off runs on them; tg-12 ran
+the target scripts on eco2-04's layout (runs/eco2-01.rst).

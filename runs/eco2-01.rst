@@ -73,9 +73,23 @@ so-eco2-01 ran sign-off's structure, crossings, equiv, rtl, frozen, routing
 and timing checks on eco2-03's layout. Structure, crossings, equiv, rtl,
 routing and every timing check passed. Frozen failed: its layers list named
 the layers the change may use, and sign-off's list names the layers that
-must not change. The list now names V7, M8, V8 and M9.
+must not change. The list now names V7, M8, V8 and M9. The run was stopped
+before it wrote its report, once eco2-04 had replaced the layout.
 
-so-eco2-02 ran every check on eco2-04's layout. Its results are in section 5.
+so-eco2-02 ran every check on eco2-04's layout while the bench was not yet
+patched. Every layout, timing and equivalence check passed, among them
+frozen (0 cells added, removed, resized or moved, 52 nets rerouted), equiv,
+rtl, routing, drc and lvs, with setup +24.1 ps and hold +5.3 ps. The bench,
+gate-level simulation, coverage, mutants, power and IR failed on the old
+bench's ID of 0x464C0101, design on a thirteenth bench run (at most 12 are
+allowed; the response steps then joined the csr run), and record on the
+missing row. so-eco2-03 then ran the function checks with the patched bench:
+design, bench (16 of 16), coverage, gate-level simulation, mutants, power
+(82.6 mW) and IR (1.85%) passed.
+
+The project's target scripts ran on eco2-04's layout as tg-12 and passed
+with release 1.3's figures (section 1 of the README), and the reach of the
+spares left passed (or2 31.16 um, cflop 35.26 um).
 
 5. What was not checked
 =======================
