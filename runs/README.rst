@@ -587,6 +587,16 @@ in this folder, named after the run.
      - 0 (deck)
      - -
      - full-14.rst
+   * - full-15
+     - 22d5403 (clean clone)
+     - record sign-off of release 1.4
+     - +24.14
+     - 0
+     - +5.26
+     - -
+     - 0 (deck)
+     - -
+     - full-15.rst
    * - mo-01 to mo-06
      - base layouts
      - metal-only trials
@@ -693,4 +703,5 @@ tg-10 and tg-11 ran on the base's layout in full-13 and full-14.
 The eco2 runs are trials of the release 1.4 ECO stage on release 1.3's
 layout in the working checkout, with the flow's slacks on the router's
 extraction, and so-eco2-01 to so-eco2-03 sign-off runs on them; tg-12 ran
-the target scripts on eco2-04's layout (runs/eco2-01.rst).
+the target scripts on eco2-04's layout (runs/eco2-01.rst). tg-13 and tg-14
+ran on release 1.4's layout in full-15 and full-16.

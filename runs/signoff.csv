@@ -75,3 +75,22 @@ fayette_lin_eco1,setup_slack_ns,0.014265
 fayette_lin_eco1,synth_cells,48110
 fayette_lin_eco1,timed_endpoints,73033
 fayette_lin_eco1,wire_length_um,348252
+fayette_lin_eco2,bench_cycles,7266
+fayette_lin_eco2,bench_idle_from_ns,393.441
+fayette_lin_eco2,bench_idle_to_ns,4303.44
+fayette_lin_eco2,bench_latency_cycles,17
+fayette_lin_eco2,bench_pixels_per_cycle,8
+fayette_lin_eco2,bench_steady_from_ns,756.521
+fayette_lin_eco2,bench_steady_to_ns,4441.78
+fayette_lin_eco2,cell_area_um2,10148.8
+fayette_lin_eco2,core_area_um2,27440.6
+fayette_lin_eco2,die_area_um2,29518.9
+fayette_lin_eco2,excepted_endpoints,0
+fayette_lin_eco2,exceptions,1
+fayette_lin_eco2,hold_slack_ns,0.005263
+fayette_lin_eco2,period_ns,0.625
+fayette_lin_eco2,power_mw,82.6463
+fayette_lin_eco2,setup_slack_ns,0.024142
+fayette_lin_eco2,synth_cells,52881
+fayette_lin_eco2,timed_endpoints,73331
+fayette_lin_eco2,wire_length_um,369620
