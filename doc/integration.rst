@@ -642,7 +642,25 @@ SDC          release 1.3's
 ===========  =====================================================================
 
 The views of release 1.4 are made by `make eco2` under the same names as
-those of section 9. The register map changes as listed below.
+those of section 9. The tables below come from the views, logs and sign-off
+of the record run full-15 and its target run tg-13, written by `make
+eco2-model-vs-flat eco2-integration-tables`. Clocks and power are release
+1.3's within 0.1 ps and 0.01 mW, and the timing models gain the arcs of the
+two response ports.
+
+.. include:: integration_tables_eco2.rst
+   :start-after: .. begin model arcs
+   :end-before: .. end model arcs
+
+.. include:: integration_tables_eco2.rst
+   :start-after: .. begin unmodelled
+   :end-before: .. end unmodelled
+
+.. include:: integration_tables_eco2.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+The register map changes as listed below.
 
 ===========================  =====================================================
 Register or port             Change in release 1.4
