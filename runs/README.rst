@@ -597,6 +597,16 @@ in this folder, named after the run.
      - 0 (deck)
      - -
      - full-15.rst
+   * - full-16
+     - f89b179 (clean clone)
+     - release sign-off of release 1.4
+     - +24.14
+     - 0
+     - +5.26
+     - -
+     - 0 (deck)
+     - -
+     - full-16.rst
    * - mo-01 to mo-06
      - base layouts
      - metal-only trials

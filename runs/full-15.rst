@@ -54,6 +54,8 @@ in the working checkout it had ended INCONCLUSIVE five times, once as the
 make target runs it and four times by hand on copies of its job (with the
 resets named, with clock gates taken as enables, with both, and with
 release 1.3's synthesis hints): the checker found no relation between the
-registers, or used up its budget searching for one. It is no longer part of `make signoff-1.4` and stands as an open
+registers, or used up its budget searching for one. A sixth run by hand,
+the changed netlist against the resynthesized netlist instead of the RTL,
+ended INCONCLUSIVE the same way. It is no longer part of `make signoff-1.4` and stands as an open
 item; sign-off's equiv and rtl checks prove the changed netlist. rtl rests
 870 of 43,195 compare points on random cycles, as for release 1.3.
