@@ -592,6 +592,20 @@ power_vars = $(sim_vars) PNR="$(PNR)" RESULTS=$(BUILD) TARGET_THREADS=$(TARGET_T
 power-ratios: $(LAYOUT_V) $(CELL_MODELS)
 	@$(power_vars) scripts/power_ratios.sh $(LAYOUT_DB) $(LAYOUT_V) $(TARGETS)/power
 
+# Power by class from the dumps that power-ratios leaves, with the SRAM
+# accesses counted in the same dumps
+POWER_CLASSES_OUT ?= $(TARGETS)/power_classes
+power-classes:
+	$(call need,$(LAYOUT_DB))
+	@mkdir -p $(POWER_CLASSES_OUT)
+	@POWER_DB=$(LAYOUT_DB) POWER_SDC=$(SDC) POWER_SPEF=$(LAYOUT_SPEF) POWER_VCD_DIR=$(TARGETS)/power \
+	  POWER_SCOPE=power_window_tb/bench/dut POWER_OUT=$(POWER_CLASSES_OUT) RESULTS=$(BUILD) TARGET_THREADS=$(TARGET_THREADS) \
+	  $(PNR) -exit -no_splash scripts/power_classes.tcl > $(POWER_CLASSES_OUT)/power_classes.log 2>&1; status=$$?; \
+	  grep "^power_classes: \|^pass \|^FAIL " $(POWER_CLASSES_OUT)/power_classes.log; [ $$status -eq 0 ]
+	@python3 scripts/sram_accesses.py $(POWER_CLASSES_OUT)/sram_nets.csv \
+	  $(addprefix $(TARGETS)/power/,workload.vcd quarter_load.vcd idle.vcd) > $(POWER_CLASSES_OUT)/sram_accesses.csv
+	@echo "power-classes: tables in $(POWER_CLASSES_OUT)"
+
 # The layout's netlist with the lane stage clock gates held open
 power-ratios-bad: $(LAYOUT_V) $(CELL_MODELS)
 	@mkdir -p $(TARGET_CASES)
@@ -643,5 +657,6 @@ include eco/eco.mk
 include grade/grade.mk
 include base/base.mk
 include eco2/eco2.mk
+include power/power.mk
 
 FORCE:
