@@ -701,3 +701,157 @@ the bench does not check codes in that window. The bench's register model
 ignores a write whose address bits 1:0 are not zero, while the block
 decodes bits 11:2 only, so the response steps use such addresses only for
 refused writes and writes without strobes.
+
+8. Review of the power recovery plan (release 1.5)
+==================================================
+
+The analysis of release 1.4's power and the plan of release 1.5 (release
+1.5 power recovery: the plan) were reviewed before the first trial by a
+review that took no part in them. It got the requirements, the grade's
+limits, the specification, the analysis tables and the scripts that made
+them, the plan, the flow stages and release 1.4's RTL and bench, and worked
+the cases of the mode switch with coarse gates closed, the enables' timing
+at 625 ps, reset with gates closed, the sheet loop and the status counters
+at idle, a register write while the lanes are gated, the SRAM enables under
+back-pressure and a late calibration row, the spare flops in shift, hold at
+FF after the recovery, the drop with fewer buffers and the bench windows.
+It recounted the SRAM accesses and the hold cells from the dumps and the
+layouts and read the SRAM clock pins' timing on release 1.4's layout. It
+ran no simulation, layout step or sign-off. The RTL patch was being written
+and was read as a guide to what it must satisfy. The last column names the
+run or test that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 64
+     - Most free-running flops load every cycle, so their gates need new
+       enables, and a wrong one changes a cycle (a timeout flag stuck high,
+       a second STATUS clear lost, a period register missing a LINE_PERIOD
+       write or cfg_rst_n, a lane's ready copy never rising). Sign-off
+       compares release 1.5's netlist with release 1.5's RTL and cannot see
+       it.
+     - high
+     - Every new gate keeps the rule that with its enable low the next
+       state equals the value, asserted in the RTL. A lockstep check runs
+       release 1.4's RTL beside release 1.5's on the bench's inputs and
+       compares every output in every cycle after reset, in all twelve
+       runs, and is seen to fail on a broken copy.
+     - make power-bench (assertions on) and make power-lockstep with
+       power-lockstep-bad
+   * - 65
+     - The plan said that only the reset trees' 41 flops must run every
+       cycle, and cited notes that did not exist. About 208 trigger flops
+       run in every bench window and the valid pipelines at full load, so
+       M3 saves at most about 0.7 mW at full load and 1.1 mW at idle.
+     - high
+     - The notes of the RTL patch give every group with its reason, and
+       the plan's reasons and estimate follow them.
+     - power classes of pw-01 (flops by unit, free and gated)
+   * - 66
+     - The measures added to 2.9 mW, not 3.9 mW. The leakage goal of
+       1.30 mW is below the SRAMs' own 1.547 mW, so sign-off cannot pass
+       with it, and the goals mixed sign-off's power figure (82.65 mW) with
+       the classes' (83.41 mW).
+     - medium
+     - Sum and goals corrected, each goal in the meter that checks it. The
+       leakage goal stays as the release's target sets it, on the pending
+       list with its cause.
+     - sign-off goals of the record run; power classes of each trial
+   * - 67
+     - A coarse lane gate can only close when no beat is predicted by a
+       register, so its idle saving holds with an empty map buffer, as in
+       the bench's idle run, and not with a calibration row armed and
+       waiting.
+     - medium
+     - The plan and the specification state the condition.
+     - document review
+   * - 68
+     - Coarse gates add a gate level over the lanes, the output FIFO and
+       the SRAM slot gates, which puts insertion, skew and the port
+       registers' spread at risk, and the lane enable crosses about 200 um
+       into a gate clocked early.
+     - medium
+     - The plan names these risks, and each trial's clock report and the
+       flow's timing after the tree are read against them.
+     - clock report and timing of pw-01; sign-off clocks and gating checks
+   * - 69
+     - New gate enables take port inputs (pix_tvalid, cal_tvalid,
+       out_tready), which arrive late, into gates that clock early and have
+       more setup than a flop.
+     - medium
+     - Where a registered signal covers the port term, the enable uses it
+       and the port term stays in the D logic.
+     - timing after the tree and on the routed layout of pw-01
+   * - 70
+     - The spare reach check expects every spare gate's enable on its
+       cluster's tie-high, the documents say so, and nothing checks that
+       the reset stage's inverted output is high in reset.
+     - medium
+     - The reach check accepts a reset-stage net of the gate's clock. The
+       documents describe release 1.5's scheme. The TIEHI stays as a spare
+       tie.
+     - spare reach check on pw-01; reset x-check and scan shift on its
+       netlist
+   * - 71
+     - Spares appended in the chain's order can end a chain up to 400 um
+       from the scan ports, a path timed in functional mode.
+     - low
+     - Each chain's spares run east, so the chain ends beside the ports.
+     - scan chain list and scan_out slack of pw-01
+   * - 72
+     - With scan_en held in the routed repair, no stage after routing
+       times the scan inputs' hold.
+     - medium
+     - A hold repair of the scan paths at their own 3 ps margin follows
+       the routed repair and the recovery, and both stages report the
+       worst scan input and scan enable hold at FF.
+     - eco and recovery logs of pw-01; sign-off hold in shift mode
+   * - 73
+     - The recovery judged flops and clock gates by their output pins,
+       whose setup and hold ends lie on their inputs, and its closing
+       repair dropped the SRAM hold uncertainty.
+     - medium
+     - Flops, gates and clock cells are left out, each swap is bounded by
+       the worst slack over all of a cell's pins, and the closing repair
+       takes the eco stage's SRAM uncertainty.
+     - recovery log of pw-01; sign-off timing
+   * - 74
+     - The SRAM count sampled write enable in the dump's file order, which
+       split reads and writes wrongly at one beat in four.
+     - low
+     - The count samples before the edge: 7,144 reads and 6,128 writes,
+       against 7,148 and 6,124 needed.
+     - make power-analysis-1.4
+   * - 75
+     - The plan described one leaf buffer for each pair of SRAMs, where
+       each SRAM has its own (18 to 27 ps at FF), and gave no check of the
+       moved pins' slew.
+     - low
+     - Plan corrected; the clock report and sign-off's clocks check read
+       the SRAM clock pins.
+     - clock report of pw-01; sign-off clocks
+   * - 76
+     - The run record of the spare kit placed most of release 1.3's 909
+       routed-repair hold buffers on the scan enable tree.
+     - low
+     - Record corrected: 735 on scan inputs, 156 on SRAM inputs, 13 on
+       other functional ends and 5 on scan enable pins.
+     - document review
+
+The review found these to hold: the classes add up in every run; the hold
+cells are classed by what they reach; the SRAMs' leakage is their Liberty
+value; in shift mode every coarse, fine and spare gate opens through its
+test enable; the reset windows open the spare gates for enough edges; the
+slot gates keep their registered enables under back-pressure and a late
+calibration row; a register write reaches closed lanes through param_write;
+the static drop follows the average current; and both bench windows keep
+their length when the function is kept. About 0.67 mW of idle power is hold
+and port buffers on the input buses, toggled by the bench's filler data
+while valid is low, the same in every release.

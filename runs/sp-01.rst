@@ -157,9 +157,13 @@ scan_en into SE, FF (flow)  +13.3           +30.2
 ==========================  ==============  ==============
 
 The routed repair inserted 909 hold buffers in sp-07 (897 ends under its
-margin, most of them scan enable pins) against 169 in sp-05. They sit on the
-scan_en tree, which does not switch in functional mode, and utilization
-stayed at 68.1%. The scan enable ends keep about 17 ps more than before on
+margin) against 169 in sp-05, and utilization stayed at 68.1%. A count of
+the cells that each new buffer reaches, made on the same layout during the
+power analysis of release 1.5 (run pa-01), puts 735 of them on scan inputs,
+156 on SRAM inputs, 13 on other functional ends and 5 on scan enable pins:
+freeing scan_en exposed the scan paths to the repair's functional hold
+margin. An earlier version of this record placed most of them on the scan
+enable tree, which was wrong. The scan enable ends keep about 17 ps more than before on
 the flow's timing, and sign-off of sp-07's layout is the record run
 full-13.
 

@@ -4,8 +4,8 @@
 # ============================================================================
 """Counts, for each SRAM of a netlist dump, the rising edges of its clock
 pin and the edges at which its chip enable is high (an access) with its
-write enable low (a read) or high (a write), over the dump's window, and
-the core clock's rising edges over the same window. The nets come from the
+write enable low (a read) or high (a write), sampled before the edge, over
+the dump's window, and the core clock's rising edges over the same window. The nets come from the
 sram_nets.csv that power_classes.tcl writes.
 
 usage: sram_accesses.py SRAM_NETS_CSV VCD... > table.csv
@@ -55,28 +55,41 @@ def count(vcd_path, nets, clock):
         by_clock = {}
         for row in nets:
             by_clock.setdefault(row["clk_net"], []).append(row)
-        for line in vcd:
-            if not line or line[0] not in "01xXzZ":
-                continue
-            code = line[1:].strip()
-            names = ids.get(code)
-            if not names:
-                continue
-            new = line[0].lower()
-            for name in names:
-                rising = value[name] == "0" and new == "1"
-                if rising and name == clock:
+        pending = {}
+
+        # Changes of one time stamp take effect together, so an edge
+        # samples the enables as they stood before it
+        def settle():
+            nonlocal clock_edges
+            for name, new in pending.items():
+                if not (value[name] == "0" and new == "1"):
+                    continue
+                if name == clock:
                     clock_edges += 1
-                if rising and name in by_clock:
-                    for row in by_clock[name]:
-                        s = stats[row["sram"]]
-                        s[0] += 1
-                        if value[row["ce_net"]] == "1":
-                            if value[row["we_net"]] == "1":
-                                s[2] += 1
-                            else:
-                                s[1] += 1
-                value[name] = new
+                for row in by_clock.get(name, []):
+                    s = stats[row["sram"]]
+                    s[0] += 1
+                    if value[row["ce_net"]] == "1":
+                        if value[row["we_net"]] == "1":
+                            s[2] += 1
+                        else:
+                            s[1] += 1
+            value.update(pending)
+            pending.clear()
+
+        for line in vcd:
+            if not line:
+                continue
+            if line[0] == "#":
+                settle()
+                continue
+            if line[0] not in "01xXzZ":
+                continue
+            names = ids.get(line[1:].strip())
+            if names:
+                for name in names:
+                    pending[name] = line[0].lower()
+        settle()
     if clock_edges == 0:
         sys.exit(f"sram_accesses: FAIL, no edge of {clock} in {vcd_path}")
     return clock_edges, stats
