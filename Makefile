@@ -17,7 +17,7 @@ STAMPS := $(BUILD)/stamps
 LOGS   := $(BUILD)/logs
 TESTS  := $(BUILD)/tests
 
-.PHONY: all floorplan pdn place cts grt route eco final gds views lef lib_ss lib_ff netlist spef sdc
+.PHONY: all floorplan pdn place cts grt route eco recover final gds views lef lib_ss lib_ff netlist spef sdc
 .PHONY: picture check-floorplan check-floorplan-bad FORCE
 .DELETE_ON_ERROR:
 
@@ -40,7 +40,7 @@ endef
 define run_stage
 	@mkdir -p $(LOGS)
 	@echo "$(2): log in $(LOGS)/$(2).log"
-	@RESULTS=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_SETTINGS="$(RELEASE_SETTINGS)" \
+	@RESULTS=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_SETTINGS="$(RELEASE_SETTINGS)" FINAL_FROM=$(FINAL_FROM) \
 	  $(PNR) -exit -no_splash $(1) > $(LOGS)/$(2).log 2>&1 \
 	  || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 endef
@@ -98,7 +98,12 @@ LATE_COMMON  := $(FLOW_COMMON) $(FLOW_DIR)/stage_common.tcl $(PNR_HOOKS)
 CTS_INPUTS   := $(BUILD)/placed.odb $(SDC_FILES) $(LATE_COMMON) $(FLOW_DIR)/cts.tcl
 ROUTE_INPUTS := $(BUILD)/cts.odb $(SDC_FILES) $(LATE_COMMON) $(FLOW_DIR)/route.tcl
 ECO_INPUTS   := $(BUILD)/routed.odb $(SDC_FILES) $(LATE_COMMON) $(FLOW_DIR)/eco.tcl
-FINAL_INPUTS := $(BUILD)/eco.odb $(SDC_FILES) $(LATE_COMMON) $(FLOW_DIR)/final.tcl
+
+# Release 1.5 recovers power on the routed layout between eco and final
+RECOVER        ?= 0
+FINAL_FROM     := $(if $(filter 1,$(RECOVER)),recover,eco)
+RECOVER_INPUTS := $(BUILD)/eco.odb $(SDC_FILES) $(LATE_COMMON) $(FLOW_DIR)/recover.tcl
+FINAL_INPUTS   := $(BUILD)/$(FINAL_FROM).odb $(SDC_FILES) $(LATE_COMMON) $(FLOW_DIR)/final.tcl
 
 FINAL := $(BUILD)/final/$(TOP)
 
@@ -110,6 +115,9 @@ $(STAMPS)/route.md5: $(ROUTE_INPUTS) FORCE
 
 $(STAMPS)/eco.md5: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),$(SDC) $(PNR))
+
+$(STAMPS)/recover.md5: $(RECOVER_INPUTS) FORCE
+	$(call stamp,$(RECOVER_INPUTS),$(SDC) $(PNR))
 
 $(STAMPS)/final.md5: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS),$(SDC) $(PNR))
@@ -128,6 +136,9 @@ $(BUILD)/routed.odb $(BUILD)/routed.def &: $(STAMPS)/route.md5
 $(BUILD)/eco.odb $(BUILD)/eco.def &: $(STAMPS)/eco.md5
 	$(call run_stage,$(FLOW_DIR)/eco.tcl,eco)
 
+$(BUILD)/recover.odb $(BUILD)/recover.def &: $(STAMPS)/recover.md5
+	$(call run_stage,$(FLOW_DIR)/recover.tcl,recover)
+
 $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef &: $(STAMPS)/final.md5
 	$(call run_stage,$(FLOW_DIR)/final.tcl,final)
 
@@ -135,6 +146,7 @@ cts:   $(BUILD)/cts.odb
 grt:   $(BUILD)/grt.odb
 route: $(BUILD)/routed.odb
 eco:   $(BUILD)/eco.odb
+recover: $(BUILD)/recover.odb
 final: $(FINAL).odb gds
 
 # ----------------------------------------------------------------------------

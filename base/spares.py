@@ -223,7 +223,7 @@ def parse_connections(tokens, net):
     return connections
 
 
-def read_def(path):
+def read_def(path, all_nets=False):
     if not os.path.isfile(path):
         raise CheckError(f"no DEF file {path}")
     layout = {"dbu": None, "components": [], "nets": {}}
@@ -251,7 +251,7 @@ def read_def(path):
                     net_tokens.extend(word for word in words if word != ";")
                 if line.rstrip().endswith(";"):
                     connections = parse_connections(net_tokens, net_name)
-                    if any(inst.startswith("spare_") for inst, _ in connections):
+                    if all_nets or any(inst.startswith("spare_") for inst, _ in connections):
                         layout["nets"][net_name] = connections
                     net_name = None
                 continue
@@ -283,7 +283,7 @@ def read_def(path):
                 net_tokens.extend(word for word in rest if word != ";")
                 if line.rstrip().endswith(";"):
                     connections = parse_connections(net_tokens, net_name)
-                    if any(inst.startswith("spare_") for inst, _ in connections):
+                    if all_nets or any(inst.startswith("spare_") for inst, _ in connections):
                         layout["nets"][net_name] = connections
                     net_name = None
                 continue
@@ -400,8 +400,24 @@ def worst_reach(cells, points):
 # Connections
 # ----------------------------------------------------------------------------
 
-def check_connections(spares, layout, kit, macros, findings, used=frozenset()):
+def source_net(net, nets, cells):
+    """The net ahead of the buffers and inverter pairs that repair put on a
+    net, or None where an odd number of inverters stands between them."""
+    inverted = False
+    for _ in range(64):
+        driver = next(((inst, cells.get(inst, "")) for inst, pin in nets.get(net, [])
+                       if pin == "Y" and re.match(r"(BUF|HB|INV)", cells.get(inst, ""))), None)
+        if driver is None:
+            return None if inverted else net
+        if driver[1].startswith("INV"):
+            inverted = not inverted
+        net = next((name for name, connections in nets.items() if (driver[0], "A") in connections), None)
+    return None
+
+
+def check_connections(spares, layout, kit, macros, findings, used=frozenset(), reset_stages=None):
     nets = layout["nets"]
+    cells = {component["name"]: component["cell"] for component in layout["components"]}
     pins = {}
     for net, connections in nets.items():
         for inst, pin in connections:
@@ -460,11 +476,22 @@ def check_connections(spares, layout, kit, macros, findings, used=frozenset()):
             for pin in signal_pins(macro, "INPUT"):
                 if pin not in own:
                     findings["flop and gate inputs connected"].append(f"{name} {pin} is on no net")
-            wanted = ties if role == "flop" else high_nets.get(cluster, {})
-            if own.get(tied) not in wanted:
-                level = "low" if role == "flop" else "high"
-                findings["flop D tied low, gate ENA tied high"].append(
-                    f"{name} {tied} is on {own.get(tied) or 'no net'}, not a tie-{level} net of {cluster}")
+            if role == "icg" and reset_stages is not None:
+                # Release 1.5: the enable is the inverted output of a reset
+                # stage of the gate's own clock
+                pattern = reset_stages.get(kind)
+                net = own.get(tied)
+                drivers = [inst.replace("\\", "") for inst, pin in nets.get(source_net(net, nets, cells), [])
+                           if pin == "QN"]
+                if pattern is None or not any(re.search(pattern, inst) for inst in drivers):
+                    findings["flop D tied low, gate ENA tied high"].append(
+                        f"{name} {tied} is on {net or 'no net'}, not a reset stage's QN for {kind}")
+            else:
+                wanted = ties if role == "flop" else high_nets.get(cluster, {})
+                if own.get(tied) not in wanted:
+                    level = "low" if role == "flop" else "high"
+                    findings["flop D tied low, gate ENA tied high"].append(
+                        f"{name} {tied} is on {own.get(tied) or 'no net'}, not a tie-{level} net of {cluster}")
             if role == "flop":
                 gate_kind = kit["gate_of"][kind]
                 if own.get("CLK") not in gate_nets.get((cluster, gate_kind), set()):
@@ -497,7 +524,7 @@ def read_used(path):
 def load(args):
     kit = read_kit(args.kit)
     macros = read_lefs(args.lef)
-    layout = read_def(args.def_file)
+    layout = read_def(args.def_file, all_nets=bool(args.reset_enables))
     spares, cells, unplaced = sort_layout(layout, kit, macros)
     if not spares:
         raise CheckError(f"no spare cells in {args.def_file}")
@@ -551,7 +578,10 @@ def reach(args):
               "flop D tied low, gate ENA tied high", "flop clocks from own gate", "flop and gate inputs connected",
               "tie and gate outputs driven", "tie loads")
     findings = {check: [] for check in checks}
-    check_connections(kit_spares, layout, kit, macros, findings, used)
+    reset_stages = None
+    if args.reset_enables:
+        reset_stages = dict(item.split("=", 1) for item in args.reset_enables)
+    check_connections(kit_spares, layout, kit, macros, findings, used, reset_stages)
     for check in checks:
         if findings[check]:
             reasons.append(f"{check}: {findings[check][0]}")
@@ -650,6 +680,8 @@ def main():
         sub.add_argument("--kit", required=True)
         sub.add_argument("--out", required=True)
         sub.add_argument("--used", help="connection list of a change; its spares are marked used")
+        sub.add_argument("--reset-enables", nargs="+", metavar="KIND=REGEX",
+                         help="gate kinds whose enable is a reset stage's QN, by the stage's name")
     args = parser.parse_args()
 
     label = "spare reach" if args.command == "reach" else "spare list"

@@ -61,7 +61,15 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
     error "eco: the place-and-route tool has no repair of a routed layout in its hooks"
   }
   remove_fillers
+  # Release 1.5: the scan inputs keep their own margin in a pass of their
+  # own below, so the functional margin does not pad them
+  if {$eco_scan_hold_margin > 0} {
+    set_false_path -hold -to [get_pins -hierarchical */SI]
+  }
   tool_routed_repair $eco_setup_margin $eco_hold_margin
+  if {$eco_scan_hold_margin > 0} {
+    unset_path_exceptions -hold -to [get_pins -hierarchical */SI]
+  }
   filler_placement $filler_masters
   add_global_connection -net $power_net  -pin_pattern "^${power_net}\$"  -power
   add_global_connection -net $ground_net -pin_pattern "^${ground_net}\$" -ground
@@ -69,6 +77,14 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
   check_placement
 } else {
   puts "eco: margins met, nothing repaired"
+}
+
+if {$eco_scan_hold_margin > 0} {
+  remove_fillers
+  routed_scan_hold_repair $eco_setup_margin $eco_scan_hold_margin
+  filler_placement $filler_masters
+  global_connect
+  check_placement
 }
 
 # ----------------------------------------------------------------------------

@@ -7,7 +7,7 @@ source $flow_dir/settings.tcl
 source $flow_dir/libraries.tcl
 source $flow_dir/stage_common.tcl
 
-read_db $results_dir/eco.odb
+read_db $results_dir/[expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco"}].odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 load_parasitics_model

@@ -41,6 +41,10 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 
+if {$scan_enable_root_target > 0} {
+  scan_enable_root_delay $scan_enable_root_target -global_routing
+}
+
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold $route_hold_margin $route_scan_margin
 

@@ -117,13 +117,29 @@ dict for {clock count} $share {
     set upper   [lsort -integer -decreasing -index 1 [lrange $members $half end]]
     set order   [concat $upper $lower]
 
-    # A spare flop never clocks in functional mode, so none may end a chain
-    for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
-      if {![string match spare_* [lindex $order $last 0]]} {
-        break
+    if {$spare_flops_last} {
+      # Spares after the design flops, so that no design flop's scan input
+      # comes from a spare, whose state the equivalence check cannot decide.
+      # They run east, so the chain ends beside the scan ports.
+      set design {}
+      set spares {}
+      foreach flop $order {
+        if {[string match spare_* [lindex $flop 0]]} {
+          lappend spares $flop
+        } else {
+          lappend design $flop
+        }
       }
+      set order [concat $design [lsort -integer -increasing -index 1 $spares]]
+    } else {
+      # A spare flop never clocks in functional mode, so none may end a chain
+      for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
+        if {![string match spare_* [lindex $order $last 0]]} {
+          break
+        }
+      }
+      set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     set height  0
     foreach flop $members {
       incr height [lindex $flop 2]

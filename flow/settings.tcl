@@ -143,6 +143,13 @@ set cts_swap_rounds    0
 # placement
 set spare_kit_file     ""
 
+# Spare gates' enables: tied high, or taken from the reset tree's stages of
+# each clock (regular expressions on the flops' names); spare flops in the
+# middle of their chains, or after every design flop of their chain
+set spare_gate_enable  high
+set spare_reset_stages {}
+set spare_flops_last   0
+
 set scan_chains        16
 set scan_clocks        {core_clk cfg_clk}
 set scan_enable_port   scan_en
@@ -173,6 +180,14 @@ set balance_tolerance  6
 set balance_limit      24
 
 set cts_setup_margin   10.0
+
+# Worst scan enable hold at FF that delay cells at the scan enable root aim
+# for on global routes, with scan_en taken scan_enable_early ps early (0: no
+# delay cells); the hold repairs then take it as early too
+set scan_enable_root_target 0.0
+set scan_enable_root_limit  12
+set scan_enable_delay_cell  HB4xp67_ASAP7_75t_R
+set scan_enable_early       0.0
 
 # Delay cells that hold repair alone may use
 set hold_delay_cells   {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
@@ -206,10 +221,22 @@ set eco_hold_margin    8.0
 set eco_scan_enable_hold  0
 set eco_scan_enable_early 0.0
 
+# Hold margin of the scan paths in a repair of their own after that one, with
+# scan_en free and taken early (release 1.5; 0: none)
+set eco_scan_hold_margin  0.0
+
 # Hold uncertainty at the SRAM clock pins in that repair, the constraints'
 # 8 ps and as much again
 set sram_clock_pin            clk
 set eco_sram_hold_uncertainty 16.0
+
+# Power recovery on the routed layout (release 1.5, make RECOVER=1): cells
+# whose setup slack exceeds the margin by each step in turn take a slower
+# twin, and cells may then shrink on the paths of that share
+set recover_power_percent 100
+set recover_setup_margin  14.0
+set recover_vt_steps      {120 80 50 30 20}
+set recover_downsize      0
 
 # Detailed routing starts only from a global route that meets setup within this
 set route_setup_gate   -15.0

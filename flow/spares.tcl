@@ -57,6 +57,54 @@ proc output_pin {inst} {
 }
 
 set scan_en_net [port_net $scan_enable_port]
+
+# Reset tree stages that may open the spare gates, by clock: each gate's
+# enable then comes from the inverted output of the nearest such flop, which
+# is high while the block is in reset
+proc reset_stage_nets {} {
+  global spare_reset_stages
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    dict for {clock pattern} $spare_reset_stages {
+      if {[regexp $pattern $name]} {
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+          error "spares: reset stage $name has no output net"
+        }
+        set box [$inst getBBox]
+        dict lappend found $clock [list $net [expr {([$box xMin] + [$box xMax]) / 2}] \
+          [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  dict for {clock pattern} $spare_reset_stages {
+    if {![dict exists $found $clock]} {
+      error "spares: no reset stage matches $pattern"
+    }
+  }
+  return $found
+}
+
+proc nearest_net {candidates x y} {
+  set best ""
+  set distance ""
+  foreach candidate $candidates {
+    lassign $candidate net cx cy
+    set d [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance eq "" || $d < $distance} {
+      set best $net
+      set distance $d
+    }
+  }
+  return $best
+}
+
+if {$spare_gate_enable eq "reset"} {
+  set reset_nets [reset_stage_nets]
+} elseif {$spare_gate_enable ne "high"} {
+  error "spares: spare_gate_enable is '$spare_gate_enable', not high or reset"
+}
 set site_dbu    [expr {round($site_width * $dbu)}]
 set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
 set core        [$block getCoreArea]
@@ -144,7 +192,14 @@ foreach {cluster cx cy cluster_kind} $spare_clusters {
         [$inst findITerm GCLK] connect $out
         [$inst findITerm CLK] connect [port_net $clock]
         [$inst findITerm SE] connect $scan_en_net
-        [$inst findITerm ENA] connect $high
+        if {$spare_gate_enable eq "reset"} {
+          # Release 1.5: open only in reset and in shift, so that the flops
+          # take their tied D in reset and then hold it at no clock power
+          [$inst findITerm ENA] connect [nearest_net [dict get $reset_nets $clock] \
+            [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]]
+        } else {
+          [$inst findITerm ENA] connect $high
+        }
         dict set gate_net $kind $out
       }
       flop - cflop {

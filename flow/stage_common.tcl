@@ -69,7 +69,7 @@ proc swap_ends_by_slack {margin sides} {
 # repair may use them: one delay cell replaces a chain of buffers, and the
 # chains on the input buses switch with every data change, even at idle.
 proc repair_hold {margin scan_margin} {
-  global scan_enable_port hold_delay_cells tool_hold_options
+  global scan_enable_port hold_delay_cells tool_hold_options scan_enable_early
   unset_dont_use $hold_delay_cells
   set scan_inputs [get_pins -hierarchical */SI]
   set_false_path -hold -to $scan_inputs
@@ -77,9 +77,125 @@ proc repair_hold {margin scan_margin} {
   unset_path_exceptions -hold -to $scan_inputs
 
   unset_case_analysis [get_ports $scan_enable_port]
+  if {$scan_enable_early > 0} {
+    set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$scan_enable_early}] [get_ports $scan_enable_port]
+  }
   repair_timing -hold -hold_margin $scan_margin {*}$tool_hold_options
+  if {$scan_enable_early > 0} {
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $scan_enable_port]
+  }
   set_case_analysis 0 [get_ports $scan_enable_port]
   set_dont_use $hold_delay_cells
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable root delay
+# ----------------------------------------------------------------------------
+
+# Release 1.5: the scan enable's hold in shift mode counts from sign-off's
+# reference register, which the clock reaches before the mean. Delay cells at
+# the root of the scan enable tree give every end that allowance at once, so
+# that no repair pads the ends one by one.
+proc scan_enable_root_delay {target parasitics} {
+  global scan_enable_port scan_enable_early scan_enable_root_limit scan_enable_delay_cell timing_scenes
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set port  [$block findBTerm $scan_enable_port]
+  set box   [$port getBBox]
+  set at    [list [expr {double([$box xMin]) / $dbu - 1.0}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+  set fast  [lindex $timing_scenes 1]
+
+  unset_case_analysis [get_ports $scan_enable_port]
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$scan_enable_early}] [get_ports $scan_enable_port]
+  unset_dont_use $scan_enable_delay_cell
+  set chain {}
+  while {1} {
+    estimate_parasitics $parasitics
+    set slack ""
+    foreach path [find_timing_paths -from [get_ports $scan_enable_port] -path_delay min -scene $fast \
+                    -group_path_count 1] {
+      set path_slack [get_property $path slack]
+      if {$slack eq "" || $path_slack < $slack} {
+        set slack $path_slack
+      }
+    }
+    if {$slack >= $target || [llength $chain] >= $scan_enable_root_limit} {
+      break
+    }
+    lappend chain [insert_buffer -buffer_cell $scan_enable_delay_cell -net [[$port getNet] getName] \
+      -location $at -buffer_name scan_en_delay -net_name scan_en_delay]
+  }
+  set_dont_use $scan_enable_delay_cell
+  if {[llength $chain] > 0} {
+    set_dont_touch $chain
+  }
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $scan_enable_port]
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  puts [format "scan_enable_root_delay: %d delay cells, worst scan enable hold %.1f ps at %s with scan_en %.1f ps early" \
+    [llength $chain] $slack $fast $scan_enable_early]
+  return [llength $chain]
+}
+
+# ----------------------------------------------------------------------------
+# Routed repairs
+# ----------------------------------------------------------------------------
+
+# Sign-off's extraction reads hold at the SRAM data pins several ps below
+# the flow's, so the SRAM clock pins carry more hold uncertainty in a routed
+# repair
+proc sram_hold_uncertainty {} {
+  global sram_master sram_clock_pin eco_sram_hold_uncertainty
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      lappend pins [get_pins [$inst getName]/$sram_clock_pin]
+    }
+  }
+  set_clock_uncertainty -hold $eco_sram_hold_uncertainty $pins
+}
+
+# Worst hold at FF of the scan inputs and the scan enable ends, with scan_en
+# free and taken early as in the repairs
+proc scan_hold {} {
+  global scan_enable_port scan_enable_early timing_scenes
+  set fast [lindex $timing_scenes 1]
+  unset_case_analysis [get_ports $scan_enable_port]
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$scan_enable_early}] [get_ports $scan_enable_port]
+  set result {}
+  foreach {name ends} [list "scan inputs" [get_pins -hierarchical */SI] "scan enable" [get_ports $scan_enable_port]] {
+    set worst ""
+    set option [expr {$name eq "scan inputs" ? "-to" : "-from"}]
+    foreach path [find_timing_paths $option $ends -path_delay min -scene $fast -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    lappend result $worst
+  }
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $scan_enable_port]
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  return $result
+}
+
+# Release 1.5: after the functional repair, the scan paths are repaired for
+# hold alone at their own small margin, with scan_en taken early
+proc routed_scan_hold_repair {setup_margin scan_margin} {
+  global scan_enable_port scan_enable_early
+  lassign [scan_hold] inputs enable
+  puts [format "routed_scan_hold_repair: scan inputs %.2f ps, scan enable %.2f ps at FF" $inputs $enable]
+  if {$inputs >= $scan_margin && $enable >= $scan_margin} {
+    return
+  }
+  unset_case_analysis [get_ports $scan_enable_port]
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$scan_enable_early}] [get_ports $scan_enable_port]
+  set_false_path -setup -from [get_ports $scan_enable_port]
+  tool_routed_repair $setup_margin $scan_margin
+  unset_path_exceptions -setup -from [get_ports $scan_enable_port]
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $scan_enable_port]
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  lassign [scan_hold] inputs enable
+  puts [format "routed_scan_hold_repair: after repair, scan inputs %.2f ps, scan enable %.2f ps at FF" $inputs $enable]
 }
 
 # ----------------------------------------------------------------------------

@@ -65,7 +65,7 @@ grade-fingerprint-check: grade-final
 
 # Releases 1.0, 1.2 and 1.3 rebuilt from this checkout equal their records
 # (release 1.3's check is in eco2/eco2.mk)
-fingerprints: eco1-start-check grade-fingerprint-check base-fingerprint-check
+fingerprints: eco1-start-check grade-fingerprint-check base-fingerprint-check eco2-fingerprint-check
 
 # The frozen check compares the slot with release 1.0's rebuilt layout
 signoff-1.2: grade-views grade-equiv eco1-start-check

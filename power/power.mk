@@ -34,6 +34,72 @@ $(POWER_SRC)/patched: $(POWER_STAMPS)/src.md5 $(ECO2_SRC)/patched
 power-src: $(POWER_SRC)/patched
 
 # ----------------------------------------------------------------------------
+# Release 1.4's database, checked against its record
+# ----------------------------------------------------------------------------
+
+.PHONY: eco2-fingerprint-check
+
+# The sums are those of release 1.4's record and release runs (full-15,
+# full-16); its final layout is also the start of release 1.5's frozen check
+eco2-fingerprint-check: eco2-synth eco2-layout
+	@sha256sum -c power/release-1.4.sha256 \
+	  || { echo "eco2-fingerprint-check: the rebuilt release 1.4 layout differs from full-15's"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Implementation: the one flow with release 1.5's settings
+# ----------------------------------------------------------------------------
+
+POWER_NETLIST  := $(POWER_BUILD)/synth/$(TOP).v
+POWER_FINAL    := $(POWER_BUILD)/final/$(TOP)
+POWER_THREADS  ?= 8
+POWER_SETTINGS := grade/settings.tcl base/settings.tcl power/settings.tcl
+
+POWER_VARS = BUILD=$(POWER_BUILD) DESIGN_JSON=$(POWER_DESIGN) FUNC_SDC=$(BASE_SDC) \
+             RELEASE_SETTINGS="$(POWER_SETTINGS)" RELEASE_FILES=$(BASE_KIT) FLOORPLAN_EXTRA=grade/slot_pins.tcl \
+             SYNTH_FIGURES="$(GRADE_SYNTH_FIGURES)" SYNTH_EXTRA_DONT_USE="$(GRADE_SYNTH_DONT_USE)" \
+             PNR_THREADS=$(POWER_THREADS) RECOVER=1
+
+POWER_STEPS := synth floorplan place cts grt route eco recover final views picture
+
+.PHONY: $(addprefix power-,$(POWER_STEPS))
+
+$(addprefix power-,$(POWER_STEPS)): power-src
+	@$(MAKE) --no-print-directory $(patsubst power-%,%,$@) $(POWER_VARS)
+
+# ----------------------------------------------------------------------------
+# Spares: reach with the gates' enables on the reset trees
+# ----------------------------------------------------------------------------
+
+POWER_SPARE_DEF ?= $(POWER_FINAL).def
+POWER_RESET_ENABLES := 'icg=^u_core_reset\.g_levels\.level_q\[1\]\[[0-9]+\]' \
+                       'cicg=^u_cfg_reset\.g_levels\.level_q\[0\]'
+
+.PHONY: power-reach power-reach-bad power-spare-list
+
+power-reach:
+	$(call need,$(POWER_SPARE_DEF) $(BASE_KIT))
+	@mkdir -p $(POWER_BUILD)/reports
+	@python3 base/spares.py reach --def $(POWER_SPARE_DEF) $(SPARE_ARGS) --reset-enables $(POWER_RESET_ENABLES) \
+	  --out $(POWER_BUILD)/reports/spare_reach.rpt
+
+# Release 1.4's layout, whose spare gates are tied high, must fail the
+# check of the reset enables
+power-reach-bad:
+	$(call need,$(ECO2_FINAL).def $(BASE_KIT))
+	@mkdir -p $(POWER_BUILD)/cases
+	@python3 base/spares.py reach --def $(ECO2_FINAL).def $(SPARE_ARGS) --reset-enables $(POWER_RESET_ENABLES) \
+	  --out $(POWER_BUILD)/cases/spare_reach_tied_high.rpt > /dev/null; \
+	  if [ $$? -eq 0 ]; then echo "$@: the check passed gates tied high"; exit 1; fi
+	@grep -q "not a reset stage's QN" $(POWER_BUILD)/cases/spare_reach_tied_high.rpt \
+	  || { echo "$@: the check failed, but not on the gates' enables"; exit 1; }
+	@echo "$@: the gates tied high were caught"
+
+power-spare-list:
+	$(call need,$(POWER_FINAL).def $(BASE_KIT))
+	@python3 base/spares.py list --def $(POWER_FINAL).def $(SPARE_ARGS) --reset-enables $(POWER_RESET_ENABLES) \
+	  --out doc/spare_cells_1.5.csv
+
+# ----------------------------------------------------------------------------
 # Power by class of release 1.4's final layout
 # ----------------------------------------------------------------------------
 
@@ -55,3 +121,4 @@ power-analysis-1.4:
 endif
 
 -include power/function.mk
+-include power/lockstep.mk
