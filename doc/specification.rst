@@ -945,3 +945,60 @@ in reset. In the layout of release 1.4 each flag is a spare flop of release
 is built of spare gates, all wired in metal and vias. The ID bits 1:0 are
 changed by three spare gates in front of the read data register. No cell of release 1.3 is added, removed, resized or moved (the
 release 1.4 ECO plan gives the gates, the spares and the goals).
+
+21. Release 1.5: power recovery
+===============================
+
+Release 1.5 is release 1.4's function, bit-exact, with less power at every
+load. Its clocks, modes, port budgets, slot, limits and ID (0x464C0102) are
+release 1.4's, and it carries release 1.3's spare kit. The RTL is release
+1.4's with a power patch, and the layout is a new run of the flow (release
+1.5 power recovery: the plan).
+
+21.1 Clock gating
+-----------------
+
+Almost every register that release 1.4 clocked straight from the tree now
+sits behind a gate whose enable is high at every edge at which the register
+could load a new value, reset included, so a gate only removes edges at
+which the register would load its own value. The trigger generators run
+while a head's trigger is enabled, the valid pipelines while a beat is in
+flight and the status counters on an event or a clear. The reset trees, the
+row controller's outcome and ready registers, the calibration ready copies,
+the parameter stages' write flops, the galvo sample flag and the output
+FIFO's pointers, count and output flags stay free-running, 122 flops
+against 949 in release 1.4.
+
+Every clock path passes at most one gate. The lane, beat sideband,
+parameter reader, loop and status counter gates clock their unit's own
+pipeline registers, with enables that are ORs of registers, and the unit's
+other gates stay on core_clk. A lane's gate closes only when no beat is
+predicted by the row controller's registers, so it is open at idle while a
+calibration row is armed and waits for its pixel row; the bench's idle run
+has an empty map buffer. In shift mode scan_en opens every gate, spare
+gates included.
+
+pix_tdata and cal_tdata are held at zero inside the block while their valid
+is low, so the input buffers and hold cells behind them are quiet between
+beats. Every register that they reach loads only on an accepted beat.
+
+21.2 Spares and scan
+--------------------
+
+Each spare clock gate takes its enable from the last stage of its clock's
+reset tree (the stage flop's inverted output, high while the block is in
+reset) and its test enable from scan_en. The spare flops take their tied 0
+in reset and in shift, and then hold it at no clock power. In each chain
+the spare flops follow every design flop, in order of increasing x, so that
+no design flop's scan input comes from a spare. A fix that uses a spare
+flop moves its gate's enable from the reset net to the fix's enable.
+
+scan_en reaches its pins through a delay at the root of its tree, which
+gives every scan enable end its hold allowance at once.
+
+21.3 Threshold voltage
+----------------------
+
+After routing, combinational cells whose setup slack is spare take a slower
+Vt twin of the same footprint. Flops, clock gates, clock tree cells and
+spares keep their Vt.
