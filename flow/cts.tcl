@@ -40,6 +40,29 @@ clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   {*}$tool_cts_options
 
+# Release 1.5: buffers behind the named gates clock their registers later,
+# where the paths out of them have setup to spare and the hold ends after
+# them would otherwise need delay cells one by one
+set skewed 0
+foreach {pattern cell count} $clock_gate_delays {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set at  [list [expr {double([$box xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}] \
+                  [expr {double([$box yMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+    for {set index 0} {$index < $count} {incr index} {
+      set_dont_touch [insert_buffer -buffer_cell $cell -net [[[$inst findITerm GCLK] getNet] getName] \
+        -location $at -buffer_name clock_delay -net_name clock_delay]
+      incr skewed
+    }
+  }
+}
+if {$skewed > 0} {
+  puts "cts: $skewed buffers behind clock gates for later registers"
+}
+
 # ----------------------------------------------------------------------------
 # Constraints after the tree
 # ----------------------------------------------------------------------------

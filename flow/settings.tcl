@@ -181,6 +181,10 @@ set balance_limit      24
 
 set cts_setup_margin   10.0
 
+# Buffers put behind clock gates after the tree: gate name pattern, cell,
+# count (release 1.5)
+set clock_gate_delays  {}
+
 # Worst scan enable hold at FF that delay cells at the scan enable root aim
 # for on global routes, with scan_en taken scan_enable_early ps early (0: no
 # delay cells); the hold repairs then take it as early too

@@ -67,6 +67,53 @@ $(addprefix power-,$(POWER_STEPS)): power-src
 	@$(MAKE) --no-print-directory $(patsubst power-%,%,$@) $(POWER_VARS)
 
 # ----------------------------------------------------------------------------
+# Sign-off and target scripts
+# ----------------------------------------------------------------------------
+
+POWER_CFG := signoff/fayette_lin_power.toml
+
+.PHONY: signoff-1.5 check-targets-power power-classes-1.5
+
+# Releases 1.0 to 1.4 are rebuilt and checked by fingerprint first; release
+# 1.4's layout is also the start of the frozen check
+signoff-1.5: power-synth power-views fingerprints
+	@$(SIGNOFF) run $(POWER_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_power; \
+	  status=$$?; $(MAKE) check-targets-power || exit 1; exit $$status
+
+POWER_TARGET_VARS = BUILD=$(POWER_BUILD) NETLIST=$(POWER_FINAL).v SDC=$(BASE_SDC) FUNC_SDC=$(BASE_SDC) \
+                    TARGETS=$(POWER_BUILD)/targets
+
+# The release 1.2 targets at 1.6 GHz, the spares' reach, and the power
+# classes of release 1.5's layout
+check-targets-power: power-src
+	@$(MAKE) --no-print-directory check-targets $(POWER_TARGET_VARS) BENCH_ROOT=$(abspath $(POWER_SRC)) \
+	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625
+	@$(MAKE) --no-print-directory power-reach
+	@$(MAKE) --no-print-directory power-classes-1.5
+
+POWER_ANALYSIS_15 := power/analysis/release-1.5
+
+power-classes-1.5:
+	@$(MAKE) --no-print-directory power-classes $(POWER_TARGET_VARS) POWER_CLASSES_OUT=$(POWER_BUILD)/targets/power_classes
+	@mkdir -p $(POWER_ANALYSIS_15)
+	@cp $(addprefix $(POWER_BUILD)/targets/power_classes/,$(POWER_TABLES)) $(POWER_ANALYSIS_15)/
+	@python3 power/class_table.py 1.4=$(POWER_ANALYSIS_14) 1.5=$(POWER_ANALYSIS_15) > $(POWER_ANALYSIS_15)/tables.rst
+	@echo "power-classes-1.5: tables in $(POWER_ANALYSIS_15)"
+
+# ----------------------------------------------------------------------------
+# Continuous integration of release 1.5
+# ----------------------------------------------------------------------------
+
+.PHONY: ci-power
+
+# The bench on the patched RTL, the lockstep against release 1.4 with its
+# bad case, and the spare check's bad case
+ci-power: power-src
+	@$(MAKE) --no-print-directory power-bench
+	@$(MAKE) --no-print-directory power-lockstep
+	@$(MAKE) --no-print-directory power-lockstep-bad
+
+# ----------------------------------------------------------------------------
 # Spares: reach with the gates' enables on the reset trees
 # ----------------------------------------------------------------------------
 
