@@ -101,6 +101,28 @@ power-classes-1.5:
 	@echo "power-classes-1.5: tables in $(POWER_ANALYSIS_15)"
 
 # ----------------------------------------------------------------------------
+# Pictures and hand-off files
+# ----------------------------------------------------------------------------
+
+.PHONY: power-gates-picture power-docs
+
+POWER_PICTURE = $(PYTHON_EXE) power/picture.py --def $(POWER_FINAL).def --lef $(SPARE_LEFS)
+
+power-gates-picture:
+	$(call need,$(POWER_FINAL).def)
+	@mkdir -p $(POWER_LOGS)
+	@$(POWER_PICTURE) --out $(POWER_FINAL)_gates.png > $(POWER_LOGS)/picture.log 2>&1 \
+	  || { tail -n 20 $(POWER_LOGS)/picture.log; exit 1; }
+	@$(POWER_PICTURE) --out $(POWER_FINAL)_gates_west.png --window 0,0,100,40 >> $(POWER_LOGS)/picture.log 2>&1 \
+	  || { tail -n 20 $(POWER_LOGS)/picture.log; exit 1; }
+	@tail -n 2 $(POWER_LOGS)/picture.log
+
+# Generated from the final layout: the pictures and the spare list
+power-docs: power-gates-picture power-spare-list
+	@cp $(POWER_FINAL)_gates.png doc/images/fayette_lin_power.png
+	@cp $(POWER_FINAL)_gates_west.png doc/images/fayette_lin_power_west.png
+
+# ----------------------------------------------------------------------------
 # Continuous integration of release 1.5
 # ----------------------------------------------------------------------------
 
