@@ -44,18 +44,18 @@ proc slower_twin {master} {
   return [expr {$twin eq "NULL" ? "" : $twin}]
 }
 
-# Combinational cells that may take a slower twin: no flop, clock gate,
-# clock net, spare or dont_touch cell, since a flop's or a gate's own setup
-# and hold ends lie on its inputs
-proc swap_candidates {} {
+# Combinational cells that may take a twin from TWIN_PROC: no flop, clock
+# gate, clock net, spare or dont_touch cell, since a flop's or a gate's own
+# setup and hold ends lie on its inputs
+proc swap_candidates {{twin_proc slower_twin}} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
       continue
     }
-    set twin [slower_twin $master]
-    if {$twin eq ""} {
+    set twin [$twin_proc $master]
+    if {$twin eq "" || [$twin getWidth] > [[$inst getMaster] getWidth]} {
       continue
     }
     set pins {}
@@ -120,6 +120,72 @@ proc recover_vt_by_slack {margin steps} {
   return $swapped
 }
 
+# The next smaller drive of the same function and Vt that may be used
+proc smaller_twin {master} {
+  global dont_use
+  if {![regexp {^(.*?)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> base drive flat vt]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${base}x(\[0-9\]+)f?_ASAP7_75t_${vt}\$" $name -> other] || $other >= $drive || $other <= $best_drive} {
+        continue
+      }
+      set barred 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        set best $candidate
+        set best_drive $other
+      }
+    }
+  }
+  return $best
+}
+
+# Cells whose worst slack exceeds the margin by the step take the next
+# smaller drive, and the swaps on paths that fell below it are taken back.
+# Returns the resized cells.
+proc downsize_by_slack {margin steps} {
+  set resized {}
+  foreach step $steps {
+    set round {}
+    foreach candidate [swap_candidates smaller_twin] {
+      lassign $candidate inst pins smaller
+      set slack [cell_slack $pins]
+      if {$slack ne "" && $slack > $margin + $step} {
+        lappend round [list $inst [$inst getMaster] $pins]
+        $inst swapMaster $smaller
+      }
+    }
+    set taken_back 0
+    if {[sta::worst_slack -max] < $margin} {
+      foreach entry $round {
+        lassign $entry inst master pins
+        if {[cell_slack $pins] < $margin} {
+          $inst swapMaster $master
+          incr taken_back
+        } else {
+          lappend resized $inst
+        }
+      }
+    } else {
+      foreach entry $round {
+        lappend resized [lindex $entry 0]
+      }
+    }
+    puts [format "recover: step %.0f ps, %d cells to a smaller drive, %d taken back, setup %.2f ps" \
+      $step [llength $round] $taken_back [sta::worst_slack -max]]
+  }
+  return $resized
+}
+
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
@@ -139,13 +205,26 @@ puts [format "recover: routed layout, setup %.2f ps, hold %.2f ps, cells by Vt %
 set swapped [recover_vt_by_slack $recover_setup_margin $recover_vt_steps]
 puts "recover: $swapped cells on slower twins, cells by Vt [vt_counts]"
 
-# Smaller cells need new places and wires
+# Smaller cells keep their origin but not their pins, so their nets are
+# routed again
 if {$recover_downsize} {
+  set resized [downsize_by_slack $recover_setup_margin $recover_vt_steps]
   remove_fillers
   global_route -start_incremental
-  repair_timing -recover_power $recover_power_percent -setup_margin $recover_setup_margin
-  detailed_placement
+  set rerouted [dict create]
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $rerouted [$net getName]]} {
+        dict set rerouted [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
   global_route -end_incremental
+  puts "recover: [llength $resized] cells resized, [dict size $rerouted] nets routed again"
   detailed_route \
     -output_drc $reports_dir/recover_drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \

@@ -236,8 +236,7 @@ set eco_sram_hold_uncertainty 16.0
 
 # Power recovery on the routed layout (release 1.5, make RECOVER=1): cells
 # whose setup slack exceeds the margin by each step in turn take a slower
-# twin, and cells may then shrink on the paths of that share
-set recover_power_percent 100
+# twin, and then, if asked, the next smaller drive
 set recover_setup_margin  14.0
 set recover_vt_steps      {120 80 50 30 20}
 set recover_downsize      0

@@ -101,6 +101,19 @@ power-classes-1.5:
 	@echo "power-classes-1.5: tables in $(POWER_ANALYSIS_15)"
 
 # ----------------------------------------------------------------------------
+# Integration datasheet tables of release 1.5
+# ----------------------------------------------------------------------------
+
+.PHONY: power-model-vs-flat power-integration-tables
+
+power-model-vs-flat:
+	@$(MAKE) --no-print-directory model-vs-flat $(POWER_TARGET_VARS)
+
+power-integration-tables:
+	@$(MAKE) --no-print-directory integration-tables $(POWER_TARGET_VARS) \
+	  SIGNOFF_RESULTS=build/signoff/fayette_lin_power INTEGRATION_OUT=doc/integration_tables_power.rst
+
+# ----------------------------------------------------------------------------
 # Pictures and hand-off files
 # ----------------------------------------------------------------------------
 

@@ -39,3 +39,7 @@ set eco_scan_enable_early   0.0
 # The scan paths keep the route stage's scan margin after routing, in a hold
 # repair of their own, rather than the functional 8 ps
 set eco_scan_hold_margin 3.0
+
+# After the Vt recovery, cells whose slack allows take the next smaller
+# drive, and their nets are routed again (run pw-09)
+set recover_downsize 1

@@ -687,6 +687,116 @@ in this folder, named after the run.
      - -
      - -
      - eco2-01.rst
+   * - pa-01
+     - f89b179
+     - power classes of release 1.4's layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - pa-01.rst
+   * - pw-01
+     - f89b179 (flow 35fc86a)
+     - final, layout measures on release 1.4's netlist
+     - +8.0
+     - 0
+     - +3.1
+     - -
+     - -
+     - -
+     - pw-01.rst
+   * - pw-02
+     - d991cf3
+     - global route, whole gating patch
+     - -26.0
+     - -
+     - +2.2
+     - -
+     - -
+     - -
+     - pw-02.rst
+   * - pw-03
+     - d991cf3
+     - global route, coarse gates ICGx4
+     - -34.5
+     - -
+     - +2.3
+     - -
+     - -
+     - -
+     - pw-02.rst
+   * - pw-04
+     - d991cf3, FIFO as 1.4
+     - global route
+     - -26.2
+     - -
+     - +2.4
+     - -
+     - -
+     - -
+     - pw-04.rst
+   * - pw-05
+     - d991cf3, no coarse gates
+     - final
+     - +11.2
+     - 0
+     - +3.2
+     - -
+     - -
+     - -
+     - pw-04.rst
+   * - pw-06a
+     - pw-05 with unit gates
+     - final
+     - +10.5
+     - 0
+     - +3.1
+     - -
+     - -
+     - -
+     - pw-06.rst
+   * - pw-06b
+     - pw-06a with input isolation
+     - final
+     - +11.1
+     - 0
+     - +3.2
+     - -
+     - -
+     - -
+     - pw-06.rst
+   * - pw-06c
+     - pw-06b with pair gate delays
+     - global route
+     - -33.4
+     - -
+     - +2.0
+     - -
+     - -
+     - -
+     - pw-06.rst
+   * - pw-07
+     - 2846a59
+     - final and views, release 1.5 candidate
+     - +11.1
+     - 0
+     - +3.2
+     - -
+     - -
+     - -
+     - pw-07.rst
+   * - pw-08
+     - 2846a59 with pair gate delays
+     - global route
+     - -33.4
+     - -
+     - +2.0
+     - -
+     - -
+     - -
+     - pw-07.rst
 
 WNS and hold are the flow's own reports for layout runs and sign-off's
 figures (worst over both modes and corners) for sign-off runs. Area is the
@@ -715,3 +825,9 @@ layout in the working checkout, with the flow's slacks on the router's
 extraction, and so-eco2-01 to so-eco2-03 sign-off runs on them; tg-12 ran
 the target scripts on eco2-04's layout (runs/eco2-01.rst). tg-13 and tg-14
 ran on release 1.4's layout in full-15 and full-16.
+The pw runs are trials of release 1.5 in the working checkout with the
+flow's slacks on the router's extraction: pa-01 is the power analysis of
+release 1.4, pw-01 the layout measures alone, pw-02 to pw-06c and pw-08 the
+RTL patch in its forms, and pw-07 the candidate layout. tg-15 ran the
+target scripts on pw-07, and so-power-01 is its sign-off in the working
+checkout (runs/pw-07.rst). Area is not given for them.
