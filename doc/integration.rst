@@ -708,7 +708,67 @@ of the register file has the cfg_clk flops of b01 (x = 33 um) as its
 nearest, and the register file's cells near the ports lie up to 35 um from
 them.
 
-16. Open items
+16. Release 1.5, power recovery
+===============================
+
+Release 1.5 is release 1.4's function laid out anew for less power
+(fayette_lin block specification, section 21; release 1.5 power recovery:
+the plan). Its outline, pins, pin order, port budgets, clocks and modes are
+release 1.4's, and its views are made by `make power-views` in
+``build/power`` under the names of section 9. The views change as follows.
+
+===========  =====================================================================
+View         Change against release 1.4
+===========  =====================================================================
+GDS          a new layout in the same outline; power mesh as in release 1.3
+LEF          same pins and shapes
+Netlist      new: 36 more clock gates, input isolation on pix_tdata and
+             cal_tdata, slower Vt twins and smaller drives after routing,
+             spare gates enabled from the reset trees
+SPEF         extracted from the new layout
+Liberty      arcs with the delays of the new layout
+SDC          release 1.4's
+===========  =====================================================================
+
+The tables below come from the views, logs and sign-off of release 1.5's
+candidate layout, written by `make power-model-vs-flat
+power-integration-tables`.
+
+.. include:: integration_tables_power.rst
+   :start-after: .. begin model arcs
+   :end-before: .. end model arcs
+
+.. include:: integration_tables_power.rst
+   :start-after: .. begin unmodelled
+   :end-before: .. end unmodelled
+
+.. include:: integration_tables_power.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+16.1 Power by class
+-------------------
+
+The table gives release 1.5's power by class against release 1.4's, from
+`make power-classes-1.5` (power/analysis/release-1.5). Every figure is at
+TT over the bench's windows.
+
+.. include:: ../power/analysis/release-1.5/tables.rst
+
+16.2 Spares
+-----------
+
+The kit, its places and its reach are release 1.3's (section 14), and
+doc/spare_cells_1.5.csv lists the spares of release 1.5's layout. Two things
+changed for a fix. Each spare clock gate's enable is the inverted output of
+the nearest last stage of its clock's reset tree, so the gate opens in
+reset and in shift only: a fix that uses a spare flop must cut the gate's
+enable from that net and connect the fix's enable. The spare flops close
+their scan chains, after every design flop of the chain, so a fix that uses
+one changes neither chain order nor length. The reach check takes the gate
+enables from the reset trees (make power-reach).
+
+17. Open items
 ==============
 
 * Hold inside the block meets by +4.8 ps at sign-off in releases 1.0 and

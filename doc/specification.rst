@@ -974,7 +974,7 @@ parameter reader, loop and status counter gates clock their unit's own
 pipeline registers, with enables that are ORs of registers, and the unit's
 other gates stay on core_clk. A lane's gate closes only when no beat is
 predicted by the row controller's registers, so it is open at idle while a
-calibration row is armed and waits for its pixel row; the bench's idle run
+calibration row is armed and waits for its pixel row. The bench's idle run
 has an empty map buffer. In shift mode scan_en opens every gate, spare
 gates included.
 
@@ -996,9 +996,10 @@ flop moves its gate's enable from the reset net to the fix's enable.
 scan_en reaches its pins through a delay at the root of its tree, which
 gives every scan enable end its hold allowance at once.
 
-21.3 Threshold voltage
-----------------------
+21.3 Threshold voltage and size
+-------------------------------
 
 After routing, combinational cells whose setup slack is spare take a slower
-Vt twin of the same footprint. Flops, clock gates, clock tree cells and
-spares keep their Vt.
+Vt twin of the same footprint, and then the next smaller drive, whose nets
+are routed again. Flops, clock gates, clock tree cells and spares keep
+their cells.

@@ -43,3 +43,9 @@ set eco_scan_hold_margin 3.0
 # After the Vt recovery, cells whose slack allows take the next smaller
 # drive, and their nets are routed again (run pw-09)
 set recover_downsize 1
+
+# Sign-off read the worst setup 2.3 ps above the flow's final figure on
+# pw-07's layout (+13.4 against +11.1 ps), so the routed repair aims for
+# 16 ps and the recovery keeps 18 ps, for +15 ps at sign-off
+set eco_setup_margin     16.0
+set recover_setup_margin 18.0

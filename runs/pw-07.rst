@@ -60,8 +60,38 @@ pw-08 stopped at the global route gate with -33.4 ps, on the same lane path
 as pw-06c: both the clock tree after the delays and the repair after it
 differ from pw-07's. The delay behind the pair gates was not tried again.
 
-3. Not checked
+3. Sign-off (so-power-01)
+=========================
+
+so-power-01 ran sign-off on pw-07's layout in the working checkout with
+`--record` (signoff/fayette_lin_power.toml): 27 checks passed, among them
+frozen (ports, pins, pin order and outline against release 1.4),
+constrained, equiv and rtl, bench 16 of 16, coverage, mutants (100% and
+100%), gatesim 24 of 24, clocks, IR and DRC. Two failed.
+
+::
+
+  FAIL  design       13 of 14 items passed
+        fail rtl/tool_switches: 1 places where one tool reads other code than another, assertions aside: .../rtl/map_buffer.sv:34 `ifndef SYNTHESIS
+  FAIL  goals        3 of 7 items passed
+        fail setup_slack_ns: 0.01338 (at least 0.015)
+        fail power_mw: 80.981 (at most 77.8) [open: ...]
+        fail standard_cell_power_mw: 45.604 (at most 42.5) [open: ...]
+        fail leakage_power_mw: 1.6247 (at most 1.3) [open: ...]
+
+The patch had put a checker's reset flag under ``ifndef SYNTHESIS`` in
+the map buffer, which the simulator and synthesis then read differently; it
+now stands outside, as in the output FIFO, and synthesis drops it. The worst
+setup, +13.4 ps, is a lane path (s1_pixel into s2_difference), 2.3 ps above
+the flow's final +11.1 ps, so the routed repair's margin of 10 ps and the
+recovery's 14 ps left too little for the +15 ps goal. Constrained and equiv
+passed with the spare gates enabled from the reset trees and the spares at
+the chains' ends, where so-base-01 had failed both. Power was 80.98 mW
+(82.65 in release 1.4), 45.60 mW of it in standard cells, leakage 1.625 mW,
+the drop 1.55% and skew 38.3 ps (port 20.0 ps), hold +2.0 ps at FF.
+
+4. Not checked
 ==============
 
-pw-07's layout was signed off in run so-power-01. The delay behind the pair
-gates was not measured in power, since neither layout routed.
+The delay behind the pair gates was not measured in power, since neither
+layout routed.
