@@ -44,8 +44,9 @@ set eco_scan_hold_margin 3.0
 # drive, and their nets are routed again (run pw-09)
 set recover_downsize 1
 
-# Sign-off read the worst setup 2.3 ps above the flow's final figure on
-# pw-07's layout (+13.4 against +11.1 ps), so the routed repair aims for
-# 16 ps and the recovery keeps 18 ps, for +15 ps at sign-off
-set eco_setup_margin     16.0
-set recover_setup_margin 18.0
+# Sign-off's extraction read long, weakly driven port nets up to 5.5 ps
+# slower than the flow's (galvo_head[1] on pw-09: +11.2 against +16.7 ps),
+# so the routed repair aims for 21 ps and the recovery keeps 23 ps, for
+# +15 ps at sign-off
+set eco_setup_margin     21.0
+set recover_setup_margin 23.0
