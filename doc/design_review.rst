@@ -753,7 +753,7 @@ run or test that covers each case.
      - high
      - The notes of the RTL patch give every group with its reason, and
        the plan's reasons and estimate follow them.
-     - power classes of pw-01 (flops by unit, free and gated)
+     - power classes of pw-05 and pw-10 (flops by unit, free and gated)
    * - 66
      - The measures added to 2.9 mW, not 3.9 mW. The leakage goal of
        1.30 mW is below the SRAMs' own 1.547 mW, so sign-off cannot pass
@@ -763,7 +763,7 @@ run or test that covers each case.
      - Sum and goals corrected, each goal in the meter that checks it. The
        leakage goal stays as the release's target sets it, on the pending
        list with its cause.
-     - sign-off goals of the record run; power classes of each trial
+     - sign-off goals of so-power-03; power classes of each trial
    * - 67
      - A coarse lane gate can only close when no beat is predicted by a
        register, so its idle saving holds with an empty map buffer, as in
@@ -780,7 +780,8 @@ run or test that covers each case.
      - medium
      - The plan names these risks, and each trial's clock report and the
        flow's timing after the tree are read against them.
-     - clock report and timing of pw-01; sign-off clocks and gating checks
+     - pw-02 to pw-04 (coarse gates dropped); clock report of tg-17;
+       sign-off clocks and slack (so-power-03)
    * - 69
      - New gate enables take port inputs (pix_tvalid, cal_tvalid,
        out_tready), which arrive late, into gates that clock early and have
@@ -788,7 +789,7 @@ run or test that covers each case.
      - medium
      - Where a registered signal covers the port term, the enable uses it
        and the port term stays in the D logic.
-     - timing after the tree and on the routed layout of pw-01
+     - pw-02 and pw-04 (FIFO gates dropped); sign-off slack (so-power-03)
    * - 70
      - The spare reach check expects every spare gate's enable on its
        cluster's tie-high, the documents say so, and nothing checks that
@@ -797,14 +798,14 @@ run or test that covers each case.
      - The reach check accepts a reset-stage net of the gate's clock. The
        documents describe release 1.5's scheme. The TIEHI stays as a spare
        tie.
-     - spare reach check on pw-01; reset x-check and scan shift on its
-       netlist
+     - make power-reach and power-reach-bad; reset x-check and scan shift
+       on pw-10's netlist (tg-17)
    * - 71
      - Spares appended in the chain's order can end a chain up to 400 um
        from the scan ports, a path timed in functional mode.
      - low
      - Each chain's spares run east, so the chain ends beside the ports.
-     - scan chain list and scan_out slack of pw-01
+     - scan shift of tg-17; sign-off slack (so-power-03)
    * - 72
      - With scan_en held in the routed repair, no stage after routing
        times the scan inputs' hold.
@@ -812,7 +813,8 @@ run or test that covers each case.
      - A hold repair of the scan paths at their own 3 ps margin follows
        the routed repair and the recovery, and both stages report the
        worst scan input and scan enable hold at FF.
-     - eco and recovery logs of pw-01; sign-off hold in shift mode
+     - eco and recovery logs of pw-10; sign-off hold in shift mode
+       (so-power-03)
    * - 73
      - The recovery judged flops and clock gates by their output pins,
        whose setup and hold ends lie on their inputs, and its closing
@@ -821,7 +823,7 @@ run or test that covers each case.
      - Flops, gates and clock cells are left out, each swap is bounded by
        the worst slack over all of a cell's pins, and the closing repair
        takes the eco stage's SRAM uncertainty.
-     - recovery log of pw-01; sign-off timing
+     - recovery log of pw-10; sign-off timing (so-power-03)
    * - 74
      - The SRAM count sampled write enable in the dump's file order, which
        split reads and writes wrongly at one beat in four.
@@ -836,7 +838,7 @@ run or test that covers each case.
      - low
      - Plan corrected; the clock report and sign-off's clocks check read
        the SRAM clock pins.
-     - clock report of pw-01; sign-off clocks
+     - pw-01 (M5 dropped); clock report of tg-17; sign-off clocks
    * - 76
      - The run record of the spare kit placed most of release 1.3's 909
        routed-repair hold buffers on the scan enable tree.
