@@ -62,3 +62,27 @@ Full load is 46.243 mW of standard cells (48.014 in release 1.4, -3.7%),
 one beat in four 16.270 mW and idle 4.555 mW. Leakage is 1.630 mW, 0.083 mW
 of it in standard cells. The classes are in power/analysis/release-1.5 and
 the integration datasheet, section 16.1.
+
+4. Sign-off (so-power-03)
+=========================
+
+so-power-03 ran in the working checkout with `--record` and wrote the 20
+figures of fayette_lin_power to runs/signoff.csv. Its verdict is below.
+
+::
+
+  OPEN  goals        4 of 7 items passed, 0 s
+        fail power_mw: 80.904 (at most 77.8) [open: ...]
+        fail standard_cell_power_mw: 45.528 (at most 42.5) [open: ...]
+        fail leakage_power_mw: 1.6302 (at most 1.3) [open: ...]
+  SIGNOFF OPEN fayette_lin_power (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other check passed, among them lock, frozen (ports, pins, pin order
+and outline against release 1.4), design, equiv, rtl, bench (16 of 16),
+coverage (99.0% of lines), mutants (100% and 100%), gatesim (24 of 24),
+constrained, crossings, clocks, slack, IR and DRC. Setup is +20.3 ps at SS
+(func) and +5,293 ps in shift, hold +1.8 ps at FF, skew 39.0 ps and port
+skew 20.3 ps, the drop 1.46% (10.3 mV), 53,876 cells synthesized and 61,404
+placed. The setup goal of +15 ps is met. The open goals are in tb/pending
+with their causes. The integration tables of release 1.5
+(doc/integration_tables_power.rst) come from pw-10, tg-17 and so-power-03.

@@ -739,7 +739,7 @@ def main():
 
     try:
         for run in (args.layout_run, args.signoff_run, args.targets_run):
-            need(re.fullmatch(r"[a-z][a-z0-9]*-\d+", run), f"'{run}' is not a run name such as route-04")
+            need(re.fullmatch(r"[a-z][a-z0-9-]*-\d+", run), f"'{run}' is not a run name such as route-04")
         lef = read_lef(args.lef)
         models = {"ss": read_model(args.lib_ss), "ff": read_model(args.lib_ff)}
         clocks = {}
