@@ -797,6 +797,66 @@ in this folder, named after the run.
      - -
      - -
      - pw-07.rst
+   * - so-power-01
+     - 2846a59
+     - sign-off of pw-07
+     - +13.4
+     - -
+     - +2.0
+     - -
+     - 0
+     - -
+     - pw-07.rst
+   * - ds-01
+     - 550263f
+     - recovery with downsizing on pw-07's routed layout
+     - +10.5
+     - 0
+     - +3.0
+     - -
+     - 0
+     - -
+     - pw-09.rst
+   * - pw-09
+     - babd26d
+     - final and views, downsizing, margins 16 / 18 ps
+     - +16.7
+     - 0
+     - +3.2
+     - -
+     - 0
+     - -
+     - pw-09.rst
+   * - so-power-02
+     - babd26d
+     - sign-off of pw-09, stopped after timing
+     - +11.2
+     - -
+     - +2.3
+     - -
+     - -
+     - -
+     - pw-09.rst
+   * - pw-10
+     - ba4e91a
+     - final and views, margins 21 / 23 ps, release 1.5 candidate
+     - +21.6
+     - 0
+     - +3.2
+     - -
+     - 0
+     - -
+     - pw-10.rst
+   * - so-power-03
+     - ba4e91a
+     - sign-off of pw-10, --record, SIGNOFF OPEN (goals)
+     - +20.3
+     - 0
+     - +1.8
+     - -
+     - 0
+     - -
+     - pw-10.rst
 
 WNS and hold are the flow's own reports for layout runs and sign-off's
 figures (worst over both modes and corners) for sign-off runs. Area is the
@@ -828,6 +888,8 @@ ran on release 1.4's layout in full-15 and full-16.
 The pw runs are trials of release 1.5 in the working checkout with the
 flow's slacks on the router's extraction: pa-01 is the power analysis of
 release 1.4, pw-01 the layout measures alone, pw-02 to pw-06c and pw-08 the
-RTL patch in its forms, and pw-07 the candidate layout. tg-15 ran the
-target scripts on pw-07, and so-power-01 is its sign-off in the working
-checkout (runs/pw-07.rst). Area is not given for them.
+RTL patch in its forms, ds-01 a trial of downsizing, and pw-07, pw-09 and
+pw-10 the candidate layouts in turn. tg-15, tg-16 and tg-17 ran the target
+scripts on them, and so-power-01 to so-power-03 are their sign-off runs in
+the working checkout (runs/pw-07.rst, pw-09.rst, pw-10.rst). ci-16 and
+ci-17 are CI runs on fresh clones. Area is not given for them.
