@@ -84,5 +84,5 @@ scan inputs, since the functional constraints do not disable them.
 
 The clock-pin share of a flop is its power with every other pin quiet, a
 model of the split, not a measurement. The classes are TT power from the
-same dumps as release 1.4's own power run; the SS and FF corners were not
+same dumps as release 1.4's own power run. The SS and FF corners were not
 analysed.

@@ -75,7 +75,7 @@ The worst setup path is the galvo_position input into
 u_sheet_align.sample_position_q, whose clock reaches it 43 ps before the
 mean at SS and 25 ps after it at FF, so the routed repair padded its hold
 with two delay cells that cost its setup. That port register was already
-the worst path of release 1.3 (+15.1 ps); the draw moved it.
+the worst path of release 1.3 (+15.1 ps), and the draw moved it.
 
 4. Not checked
 ==============

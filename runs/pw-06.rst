@@ -31,7 +31,7 @@ from the patch of commit d991cf3. None was signed off.
 2. Results
 ==========
 
-Power is in mW at TT (power-ratios); setup and hold are the flow's final
+Power is in mW at TT (power-ratios). Setup and hold are the flow's final
 figures at SS and FF, in ps.
 
 =======================  ======  ======  ======  ======

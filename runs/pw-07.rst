@@ -80,7 +80,7 @@ constrained, equiv and rtl, bench 16 of 16, coverage, mutants (100% and
         fail leakage_power_mw: 1.6247 (at most 1.3) [open: ...]
 
 The patch had put a checker's reset flag under ``ifndef SYNTHESIS`` in
-the map buffer, which the simulator and synthesis then read differently; it
+the map buffer, which the simulator and synthesis then read differently. It
 now stands outside, as in the output FIFO, and synthesis drops it. The worst
 setup, +13.4 ps, is a lane path (s1_pixel into s2_difference), 2.3 ps above
 the flow's final +11.1 ps, so the routed repair's margin of 10 ps and the
