@@ -722,7 +722,7 @@ View         Change against release 1.4
 ===========  =====================================================================
 GDS          a new layout in the same outline; power mesh as in release 1.3
 LEF          same pins and shapes
-Netlist      new: 36 more clock gates, input isolation on pix_tdata and
+Netlist      new: 40 more clock gates, input isolation on pix_tdata and
              cal_tdata, slower Vt twins and smaller drives after routing,
              spare gates enabled from the reset trees
 SPEF         extracted from the new layout
