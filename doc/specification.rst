@@ -979,7 +979,7 @@ has an empty map buffer. In shift mode scan_en opens every gate, spare
 gates included.
 
 pix_tdata and cal_tdata are held at zero inside the block while their valid
-is low, so the input buffers and hold cells behind them are quiet between
+is low, so the hold cells and wires behind that point are quiet between
 beats. Every register that they reach loads only on an accepted beat.
 
 21.2 Spares and scan
@@ -988,7 +988,8 @@ beats. Every register that they reach loads only on an accepted beat.
 Each spare clock gate takes its enable from the last stage of its clock's
 reset tree (the stage flop's inverted output, high while the block is in
 reset) and its test enable from scan_en. The spare flops take their tied 0
-in reset and in shift, and then hold it at no clock power. In each chain
+in reset, shift in their chains in shift mode, and otherwise hold their
+value at no clock power. In each chain
 the spare flops follow every design flop, in order of increasing x, so that
 no design flop's scan input comes from a spare. A fix that uses a spare
 flop moves its gate's enable from the reset net to the fix's enable.
