@@ -17,7 +17,10 @@ early in every hold repair, a delay at its root on global routes, and the
 scan inputs repaired after routing at their own 3 ps margin), M5 (SRAM clock
 pins taken off their leaf buffers) and M6 (threshold voltage recovery on the
 routed layout). It ran in the working checkout (build folder power_dev),
-after the review, and was not signed off. Power is `make power-ratios
+after the review, and was not signed off. While the review was under way,
+the same folder had served to try the new flow scripts through placement,
+the clock tree and global routing, with no power measured; those runs
+found the script errors that pw-01 no longer has and are not trials. Power is `make power-ratios
 power-classes` on its final layout with release 1.4's bench.
 
 2. Results
