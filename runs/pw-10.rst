@@ -86,3 +86,7 @@ skew 20.3 ps, the drop 1.46% (10.3 mV), 53,876 cells synthesized and 61,404
 placed. The setup goal of +15 ps is met. The open goals are in tb/pending
 with their causes. The integration tables of release 1.5
 (doc/integration_tables_power.rst) come from pw-10, tg-17 and so-power-03.
+
+so-power-03's output folder was later emptied by the start of another
+sign-off run on the same folder, which was stopped; its log, its figures
+in runs/signoff.csv and the integration tables made from it are kept.
