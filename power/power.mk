@@ -83,13 +83,29 @@ signoff-1.5: power-synth power-views fingerprints
 POWER_TARGET_VARS = BUILD=$(POWER_BUILD) NETLIST=$(POWER_FINAL).v SDC=$(BASE_SDC) FUNC_SDC=$(BASE_SDC) \
                     TARGETS=$(POWER_BUILD)/targets
 
-# The release 1.2 targets at 1.6 GHz, the spares' reach, and the power
-# classes of release 1.5's layout
+# The release 1.2 targets at 1.6 GHz, the spares' reach, the power classes
+# of release 1.5's layout and its standard-cell leakage
 check-targets-power: power-src
 	@$(MAKE) --no-print-directory check-targets $(POWER_TARGET_VARS) BENCH_ROOT=$(abspath $(POWER_SRC)) \
 	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625
 	@$(MAKE) --no-print-directory power-reach
 	@$(MAKE) --no-print-directory power-classes-1.5
+	@$(MAKE) --no-print-directory power-leakage
+
+# Sign-off's leakage figure holds the SRAMs' own 1.547 mW, so the goal on
+# the standard cells is held here, from the classes at TT
+POWER_LEAKAGE_MAX := 0.10
+
+.PHONY: power-leakage power-leakage-bad
+
+power-leakage:
+	@python3 power/check_leakage.py $(POWER_BUILD)/targets/power_classes/leakage_vt.csv $(POWER_LEAKAGE_MAX)
+
+# Release 1.4's table (0.131 mW in standard cells) must fail the goal
+power-leakage-bad:
+	@python3 power/check_leakage.py $(POWER_ANALYSIS_14)/leakage_vt.csv $(POWER_LEAKAGE_MAX) > /dev/null; \
+	  if [ $$? -eq 0 ]; then echo "$@: release 1.4's leakage passed the goal"; exit 1; fi
+	@echo "$@: release 1.4's leakage was caught"
 
 POWER_ANALYSIS_15 := power/analysis/release-1.5
 
@@ -142,11 +158,12 @@ power-docs: power-gates-picture power-spare-list
 .PHONY: ci-power
 
 # The bench on the patched RTL, the lockstep against release 1.4 with its
-# bad case, and the spare check's bad case
+# bad case, and the leakage check's bad case
 ci-power: power-src
 	@$(MAKE) --no-print-directory power-bench
 	@$(MAKE) --no-print-directory power-lockstep
 	@$(MAKE) --no-print-directory power-lockstep-bad
+	@$(MAKE) --no-print-directory power-leakage-bad
 
 # ----------------------------------------------------------------------------
 # Spares: reach with the gates' enables on the reset trees

@@ -86,8 +86,6 @@ reason = "release 1.5 drops into the slot of releases 1.0 to 1.4, with the same 
 
 # Release 1.4 read 82.65 mW here, 47.26 mW of it in standard cells. The
 # goals take those cells 10% lower (42.5 mW) and add the SRAMs' 35.38 mW.
-# Leakage of 1.30 mW at most is the release's target, below the SRAMs' own
-# 1.547 mW (plan, section 4).
 [[goal]]
 figure = "power_mw"
 max    = 77.8
@@ -97,9 +95,10 @@ figure = "standard_cell_power_mw"
 value  = "power_mw - macro_power_mw"
 max    = 42.5
 
-[[goal]]
-figure = "leakage_power_mw"
-max    = 1.30
+# No goal on leakage_power_mw: that figure holds the twelve SRAMs' own
+# 1.547 mW, which no layout moves. The goal of 0.10 mW at TT on the standard
+# cells (release 1.4: 0.131 mW) is held by check-targets-power from the
+# power classes (power-leakage, plan section 4).
 
 # The recovery spends slack where it is spare, not the closure's margin
 [[goal]]
