@@ -221,3 +221,4 @@ endif
 
 -include power/function.mk
 -include power/lockstep.mk
+-include power/equiv.mk
