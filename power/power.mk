@@ -222,3 +222,4 @@ endif
 -include power/function.mk
 -include power/lockstep.mk
 -include power/equiv.mk
+-include power/idle.mk

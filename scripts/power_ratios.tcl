@@ -11,6 +11,12 @@ set runs {
   quarter_load "one beat in four" 0.40
   idle         "idle"             0.15
 }
+# POWER_RUNS may replace the list (run, label, limit or {} for none), and
+# POWER_RUN_SCOPES name a run's scope where it is not POWER_SCOPE
+if {[info exists ::env(POWER_RUNS)] && $::env(POWER_RUNS) ne ""} {
+  set runs $::env(POWER_RUNS)
+}
+
 set power_corner       {tt TT}
 set annotated_min      0.95
 
@@ -69,6 +75,9 @@ proc run_report {} {
       error "cannot read $file"
     }
   }
+  if {[llength $runs] % 3 != 0 || "workload" ni [lmap {run label limit} $runs {set run}]} {
+    error "the run list needs three fields for each run, and a workload run: $runs"
+  }
   foreach {run label limit} $runs {
     if {![file readable $::env(POWER_VCD_DIR)/$run.vcd]} {
       error "cannot read $::env(POWER_VCD_DIR)/$run.vcd"
@@ -95,7 +104,11 @@ proc run_report {} {
   # the activity of every pin
   set results [dict create]
   foreach {run label limit} $runs {
-    read_vcd -nets -scope $::env(POWER_SCOPE) $::env(POWER_VCD_DIR)/$run.vcd
+    set scope $::env(POWER_SCOPE)
+    if {[info exists ::env(POWER_RUN_SCOPES)] && [dict exists $::env(POWER_RUN_SCOPES) $run]} {
+      set scope [dict get $::env(POWER_RUN_SCOPES) $run]
+    }
+    read_vcd -nets -scope $scope $::env(POWER_VCD_DIR)/$run.vcd
     set share [annotated_share]
     if {$share < $annotated_min} {
       error [format "%s: the dump gives %.1f%% of the pins their activity" $run [expr {100 * $share}]]
