@@ -87,7 +87,7 @@ POWER_TARGET_VARS = BUILD=$(POWER_BUILD) NETLIST=$(POWER_FINAL).v SDC=$(BASE_SDC
 # of release 1.5's layout and its standard-cell leakage
 check-targets-power: power-src
 	@$(MAKE) --no-print-directory check-targets $(POWER_TARGET_VARS) BENCH_ROOT=$(abspath $(POWER_SRC)) \
-	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625
+	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625 POWER_IDLE_LIMIT=0.10
 	@$(MAKE) --no-print-directory power-reach
 	@$(MAKE) --no-print-directory power-classes-1.5
 	@$(MAKE) --no-print-directory power-leakage

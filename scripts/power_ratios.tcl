@@ -17,6 +17,14 @@ if {[info exists ::env(POWER_RUNS)] && $::env(POWER_RUNS) ne ""} {
   set runs $::env(POWER_RUNS)
 }
 
+# A release may hold idle to its own limit (release 1.5: 10%)
+if {[info exists ::env(POWER_IDLE_LIMIT)] && $::env(POWER_IDLE_LIMIT) ne ""} {
+  set index [lsearch -exact $runs idle]
+  if {$index < 0 || $index % 3 != 0} {
+    error "POWER_IDLE_LIMIT is set, but the run list has no idle run"
+  }
+  lset runs [expr {$index + 2}] $::env(POWER_IDLE_LIMIT)
+}
 set power_corner       {tt TT}
 set annotated_min      0.95
 
