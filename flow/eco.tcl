@@ -20,11 +20,7 @@ file mkdir $reports_dir
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results_dir/eco_in.spef
-foreach scene $timing_scenes {
-  read_spef -corner $scene $results_dir/eco_in.spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_routed_timing $results_dir/eco_in.spef
 
 # The functional constraints hold scan_en at 0, so its tree into the scan
 # enable pins is timed nowhere after routing. Freed here for hold alone, it
@@ -96,8 +92,5 @@ write_def $results_dir/eco.def
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results_dir/eco.spef
-foreach scene $timing_scenes {
-  read_spef -corner $scene $results_dir/eco.spef
-}
-read_sdc $::env(SDC)
+read_routed_timing $results_dir/eco.spef
 report_stage eco "extracted parasitics"

@@ -37,10 +37,7 @@ set antenna_count [check_antennas -report_file $reports_dir/final_antenna.rpt]
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $final_dir/$top_module.spef
-foreach scene $timing_scenes {
-  read_spef -corner $scene $final_dir/$top_module.spef
-}
-read_sdc $::env(SDC)
+read_routed_timing $final_dir/$top_module.spef
 report_stage final "extracted parasitics"
 
 set out [open $reports_dir/final_timing.rpt a]

@@ -25,14 +25,10 @@ proc vt_counts {} {
 }
 
 proc extracted_timing {name} {
-  global rcx_rules results_dir timing_scenes
+  global rcx_rules results_dir
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $results_dir/$name.spef
-  foreach scene $timing_scenes {
-    read_spef -corner $scene $results_dir/$name.spef
-  }
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC)
+  read_routed_timing $results_dir/$name.spef
   return [list [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
@@ -46,12 +42,26 @@ proc slower_twin {master} {
 
 # Combinational cells that may take a twin from TWIN_PROC: no flop, clock
 # gate, clock net, spare or dont_touch cell, since a flop's or a gate's own
-# setup and hold ends lie on its inputs
+# setup and hold ends lie on its inputs. Port buffers keep their drive, since
+# a weak driver on a long port net is where the flow's timing and sign-off's
+# part most (run gp-01).
+set port_cells [dict create]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    foreach iterm [$net getITerms] {
+      dict set port_cells [[$iterm getInst] getName] 1
+    }
+  }
+}
+
 proc swap_candidates {{twin_proc slower_twin}} {
+  global port_cells
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
+    if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]
+        || [dict exists $port_cells [$inst getName]]} {
       continue
     }
     set twin [$twin_proc $master]
@@ -77,22 +87,32 @@ proc swap_candidates {{twin_proc slower_twin}} {
   return $found
 }
 
-# Worst setup slack over a cell's pins
+# Worst setup slack over a cell's pins. A cell on no timed path, such as
+# the scan enable tree under its case analysis, has none: sized down, it
+# left slews that the scan paths' hold pass buffered again (run gp-01).
 proc cell_slack {pins} {
   set worst ""
   foreach pin $pins {
     set slack [get_property $pin slack_max]
-    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }
   }
   return $worst
 }
 
+proc below_margin {pins margin} {
+  set slack [cell_slack $pins]
+  return [expr {$slack ne "" && $slack < $margin}]
+}
+
 # Each round swaps the cells whose worst setup slack exceeds the margin by
 # the round's step, then takes back the swaps on paths that fell below it
 proc recover_vt_by_slack {margin steps} {
-  set swapped 0
+  set swapped {}
   foreach step $steps {
     set round {}
     foreach candidate [swap_candidates] {
@@ -104,18 +124,18 @@ proc recover_vt_by_slack {margin steps} {
       }
     }
     set taken_back 0
-    if {[sta::worst_slack -max] < $margin} {
-      foreach entry $round {
-        lassign $entry inst master pins
-        if {[cell_slack $pins] < $margin} {
-          $inst swapMaster $master
-          incr taken_back
-        }
+    set check [expr {[sta::worst_slack -max] < $margin}]
+    foreach entry $round {
+      lassign $entry inst master pins
+      if {$check && [below_margin $pins $margin]} {
+        $inst swapMaster $master
+        incr taken_back
+      } else {
+        lappend swapped $entry
       }
     }
     puts [format "recover: step %.0f ps, %d cells to a slower twin, %d taken back, setup %.2f ps" \
       $step [llength $round] $taken_back [sta::worst_slack -max]]
-    incr swapped [expr {[llength $round] - $taken_back}]
   }
   return $swapped
 }
@@ -152,7 +172,23 @@ proc smaller_twin {master} {
 # Cells whose worst slack exceeds the margin by the step take the next
 # smaller drive, and the swaps on paths that fell below it are taken back.
 # Returns the resized cells.
-proc downsize_by_slack {margin steps} {
+proc output_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# Cells whose worst slack exceeds the margin by the step take the next
+# smaller drive. Swaps on paths that fell below the margin, or whose output
+# slew passed the limit, are taken back.
+proc downsize_by_slack {margin steps slew_limit} {
   set resized {}
   foreach step $steps {
     set round {}
@@ -164,26 +200,46 @@ proc downsize_by_slack {margin steps} {
         $inst swapMaster $smaller
       }
     }
+    set check [expr {[sta::worst_slack -max] < $margin}]
     set taken_back 0
-    if {[sta::worst_slack -max] < $margin} {
-      foreach entry $round {
-        lassign $entry inst master pins
-        if {[cell_slack $pins] < $margin} {
-          $inst swapMaster $master
-          incr taken_back
-        } else {
-          lappend resized $inst
-        }
-      }
-    } else {
-      foreach entry $round {
-        lappend resized [lindex $entry 0]
+    foreach entry $round {
+      lassign $entry inst master pins
+      if {($check && [below_margin $pins $margin]) || [output_slew $inst] > $slew_limit} {
+        $inst swapMaster $master
+        incr taken_back
+      } else {
+        lappend resized $entry
       }
     }
     puts [format "recover: step %.0f ps, %d cells to a smaller drive, %d taken back, setup %.2f ps" \
       $step [llength $round] $taken_back [sta::worst_slack -max]]
   }
   return $resized
+}
+
+# Routes again every signal net on the given cells
+proc reroute_cells {insts} {
+  global signal_layers reports_dir
+  global_route -start_incremental
+  set rerouted [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $rerouted [$net getName]]} {
+        dict set rerouted [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route \
+    -output_drc $reports_dir/recover_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer    [lindex [split $signal_layers -] 1] \
+    -verbose 1
+  return [dict size $rerouted]
 }
 
 # ----------------------------------------------------------------------------
@@ -203,39 +259,84 @@ puts [format "recover: routed layout, setup %.2f ps, hold %.2f ps, cells by Vt %
 # A slower twin has the same footprint and pins, so its wires stay as
 # routed. Clock tree cells, spares and dont_touch cells are left as they are.
 set swapped [recover_vt_by_slack $recover_setup_margin $recover_vt_steps]
-puts "recover: $swapped cells on slower twins, cells by Vt [vt_counts]"
+puts "recover: [llength $swapped] cells on slower twins, cells by Vt [vt_counts]"
 
 # Smaller cells keep their origin but not their pins, so their nets are
 # routed again
+set resized {}
 if {$recover_downsize} {
-  set resized [downsize_by_slack $recover_setup_margin $recover_vt_steps]
+  set resized [downsize_by_slack $recover_setup_margin $recover_vt_steps $recover_slew_limit]
   remove_fillers
-  global_route -start_incremental
-  set rerouted [dict create]
-  foreach inst $resized {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $rerouted [$net getName]]} {
-        dict set rerouted [$net getName] 1
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    }
-  }
-  global_route -end_incremental
-  puts "recover: [llength $resized] cells resized, [dict size $rerouted] nets routed again"
-  detailed_route \
-    -output_drc $reports_dir/recover_drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer    [lindex [split $signal_layers -] 1] \
-    -verbose 1
+  set rerouted [reroute_cells [lmap entry $resized {lindex $entry 0}]]
+  puts "recover: [llength $resized] cells resized, $rerouted nets routed again"
   filler_placement $filler_masters
   add_global_connection -net $power_net  -pin_pattern "^${power_net}\$"  -power
   add_global_connection -net $ground_net -pin_pattern "^${ground_net}\$" -ground
   global_connect
   check_placement
 }
+
+# ----------------------------------------------------------------------------
+# Taking back on the new routes
+# ----------------------------------------------------------------------------
+
+# The swaps were judged on the old wires. On the extracted new routes, each
+# swap on a path below the margin goes back to its first cell, rather than
+# being left for the routed repair to buffer.
+for {set round 1} {$round <= $recover_take_back_rounds} {incr round} {
+  lassign [extracted_timing recover_check] setup hold
+  if {$setup >= $recover_setup_margin} {
+    break
+  }
+  # A twin that was sized down after its swap goes back with the sizes
+  set kept_twins {}
+  set twins_back 0
+  foreach entry $swapped {
+    lassign $entry inst master pins
+    set twin [slower_twin [$master getName]]
+    if {$twin eq "" || [$twin getName] ne [[$inst getMaster] getName]} {
+      lappend kept_twins $entry
+      continue
+    }
+    if {[below_margin $pins $recover_setup_margin]} {
+      $inst swapMaster $master
+      incr twins_back
+    } else {
+      lappend kept_twins $entry
+    }
+  }
+  set swapped $kept_twins
+
+  set kept_sizes {}
+  set sizes_back {}
+  foreach entry $resized {
+    lassign $entry inst master pins
+    if {[below_margin $pins $recover_setup_margin]} {
+      lappend sizes_back $entry
+    } else {
+      lappend kept_sizes $entry
+    }
+  }
+  set resized $kept_sizes
+  puts [format "recover: round %d at setup %.2f ps, %d twins and %d drives taken back" \
+    $round $setup $twins_back [llength $sizes_back]]
+  if {$twins_back == 0 && [llength $sizes_back] == 0} {
+    break
+  }
+
+  if {[llength $sizes_back] > 0} {
+    remove_fillers
+    foreach entry $sizes_back {
+      lassign $entry inst master
+      $inst swapMaster $master
+    }
+    reroute_cells [lmap entry $sizes_back {lindex $entry 0}]
+    filler_placement $filler_masters
+    global_connect
+    check_placement
+  }
+}
+puts "recover: kept [llength $swapped] slower twins and [llength $resized] smaller drives"
 
 # ----------------------------------------------------------------------------
 # Margins again

@@ -99,10 +99,7 @@ write_def $results_dir/routed.def
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results_dir/routed.spef
-foreach scene $timing_scenes {
-  read_spef -corner $scene $results_dir/routed.spef
-}
-read_sdc $::env(SDC)
+read_routed_timing $results_dir/routed.spef
 report_stage route "extracted parasitics"
 
 set out [open $reports_dir/route_timing.rpt a]

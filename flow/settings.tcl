@@ -220,6 +220,11 @@ set route_scan_margin  2.0
 set eco_setup_margin   10.0
 set eco_hold_margin    8.0
 
+# Extracted wires are read after the constraints, since the port loads of a
+# later set_load are timed wrongly until the parasitics are read again
+# (release 1.5; 0: the constraints last, as releases 1.0 to 1.4 were built)
+set spef_after_sdc     0
+
 # Hold of the scan enable tree in that repair (release 1.3 and later), with
 # scan_en taken this early (ps)
 set eco_scan_enable_hold  0
@@ -240,6 +245,11 @@ set eco_sram_hold_uncertainty 16.0
 set recover_setup_margin  14.0
 set recover_vt_steps      {120 80 50 30 20}
 set recover_downsize      0
+
+# A smaller drive stays only if its output slew at SS stays under this (ps),
+# and rounds of taking back after the new routes stop at this count
+set recover_slew_limit    320.0
+set recover_take_back_rounds 0
 
 # Detailed routing starts only from a global route that meets setup within this
 set route_setup_gate   -15.0

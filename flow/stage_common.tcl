@@ -285,6 +285,21 @@ proc report_clock_arrivals {file} {
 # Stage report
 # ----------------------------------------------------------------------------
 
+# Extracted wires of every timing scene, with the constraints
+proc read_routed_timing {spef} {
+  global timing_scenes spef_after_sdc
+  set ::clock_tree_built 1
+  if {$spef_after_sdc} {
+    read_sdc $::env(SDC)
+  }
+  foreach scene $timing_scenes {
+    read_spef -corner $scene $spef
+  }
+  if {!$spef_after_sdc} {
+    read_sdc $::env(SDC)
+  }
+}
+
 proc report_stage {stage parasitics} {
   global reports_dir timing_scenes report_path_count slvt_share_max
   set file $reports_dir/${stage}_timing.rpt

@@ -36,17 +36,27 @@ set eco_scan_enable_early   0.0
 # Routed repairs and recovery
 # ----------------------------------------------------------------------------
 
+# Port loads count only with the parasitics read after the constraints
+set spef_after_sdc 1
+
 # The scan paths keep the route stage's scan margin after routing, in a hold
 # repair of their own, rather than the functional 8 ps
 set eco_scan_hold_margin 3.0
 
 # After the Vt recovery, cells whose slack allows take the next smaller
-# drive, and their nets are routed again (run pw-09)
-set recover_downsize 1
+# drive, and their nets are routed again (run pw-09). A smaller drive stays
+# only below 150 ps of output slew, under half the Liberty limit, where the
+# extractions agree and repair_design leaves it alone.
+set recover_downsize   1
+set recover_slew_limit 150.0
 
-# Sign-off's extraction read long, weakly driven port nets up to 5.5 ps
-# slower than the flow's (galvo_head[1] on pw-09: +11.2 against +16.7 ps),
-# so the routed repair aims for 21 ps and the recovery keeps 23 ps, for
-# +15 ps at sign-off
-set eco_setup_margin     21.0
-set recover_setup_margin 23.0
+# Swaps on paths that the new routes took below the margin are taken back
+set recover_take_back_rounds 2
+
+# On pw-10, over the 2,943 endpoints within 30 ps of the flow's worst, the
+# flow's extraction read slack at most 2.2 ps above sign-off's (99% of them
+# below it), but for one spare flop's scan input at +15.2 ps (run gp-01),
+# which sign-off reads at +23.5 ps. The routed repair and the recovery keep
+# 15 ps and that 2 ps.
+set eco_setup_margin     17.0
+set recover_setup_margin 17.0
