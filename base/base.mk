@@ -48,7 +48,7 @@ base-equiv: base-views
 
 # Releases 1.0 and 1.2 are rebuilt and checked by fingerprint first; release
 # 1.0's layout is also the start of the frozen check
-signoff-1.3: base-views base-equiv fingerprints
+signoff-1.3: base-views base-equiv fingerprints-1.4
 	@$(SIGNOFF) run $(BASE_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_base; \
 	  status=$$?; $(MAKE) check-targets-base || exit 1; exit $$status
 
@@ -86,7 +86,7 @@ include base/spares.mk
 
 # The base placed with its spares, their reach with its bad case, and
 # releases 1.0 and 1.2 rebuilt equal to their records
-ci-base: base-place fingerprints
+ci-base: base-place fingerprints-1.4
 	@$(MAKE) --no-print-directory base-reach-placed
 	@$(MAKE) --no-print-directory base-reach-bad SPARE_DEF=$(BASE_BUILD)/placed.def
 	@python3 scripts/check_slack.py base_place $(BASE_BUILD)/reports/place_timing.rpt tb/pending

@@ -180,7 +180,7 @@ ECO2_CFG := signoff/fayette_lin_eco2.toml
 # equivalence check (eco2-equiv) is not part of it: its checker finds no
 # register relation on the changed netlist within its budget, and that
 # undecided result stands as an open item beside sign-off's equiv and rtl.
-signoff-1.4: eco2-synth eco2-views eco2-changes fingerprints
+signoff-1.4: eco2-synth eco2-views eco2-changes fingerprints-1.4
 	@$(SIGNOFF) run $(ECO2_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_eco2; \
 	  status=$$?; $(MAKE) check-targets-eco2 || exit 1; exit $$status
 

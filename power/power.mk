@@ -46,6 +46,17 @@ eco2-fingerprint-check: eco2-synth eco2-layout
 	  || { echo "eco2-fingerprint-check: the rebuilt release 1.4 layout differs from full-15's"; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Release 1.5's database, checked against its record
+# ----------------------------------------------------------------------------
+
+.PHONY: power-fingerprint-check
+
+# The sums are those of release 1.5's record layout (pw-11)
+power-fingerprint-check: power-synth power-final
+	@sha256sum -c power/release-1.5.sha256 \
+	  || { echo "power-fingerprint-check: the rebuilt release 1.5 layout differs from pw-11's"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Implementation: the one flow with release 1.5's settings
 # ----------------------------------------------------------------------------
 
@@ -115,6 +126,27 @@ power-classes-1.5:
 	@cp $(addprefix $(POWER_BUILD)/targets/power_classes/,$(POWER_TABLES)) $(POWER_ANALYSIS_15)/
 	@python3 power/class_table.py 1.4=$(POWER_ANALYSIS_14) 1.5=$(POWER_ANALYSIS_15) > $(POWER_ANALYSIS_15)/tables.rst
 	@echo "power-classes-1.5: tables in $(POWER_ANALYSIS_15)"
+
+# ----------------------------------------------------------------------------
+# Flow's setup slack against sign-off's
+# ----------------------------------------------------------------------------
+
+# The flow's timing of the final layout, by endpoint, beside a sign-off run's
+# facts of the functional mode at SS
+POWER_GAP_SIGNOFF ?= build/signoff/fayette_lin_power
+POWER_GAP_OUT     := $(POWER_BUILD)/reports/endpoint_gap
+
+.PHONY: power-endpoint-gap
+
+power-endpoint-gap:
+	$(call need,$(POWER_FINAL).odb $(POWER_FINAL).spef $(POWER_GAP_SIGNOFF)/timing/func/SS/sta.tsv)
+	@mkdir -p $(POWER_GAP_OUT)
+	@RESULTS=$(POWER_BUILD) SLACK_DB=$(POWER_FINAL).odb SLACK_SDC=$(BASE_SDC) SLACK_SPEF=$(POWER_FINAL).spef \
+	  SLACK_OUT=$(POWER_GAP_OUT)/flow_slacks.tsv TARGET_THREADS=$(TARGET_THREADS) \
+	  $(PNR) -exit -no_splash scripts/endpoint_slacks.tcl > $(POWER_GAP_OUT)/endpoint_slacks.log 2>&1 \
+	  || { tail -n 20 $(POWER_GAP_OUT)/endpoint_slacks.log; exit 1; }
+	@python3 power/endpoint_gap.py $(POWER_GAP_OUT)/flow_slacks.tsv $(POWER_GAP_SIGNOFF)/timing/func/SS/sta.tsv \
+	  > $(POWER_GAP_OUT)/endpoint_gap.txt; status=$$?; cat $(POWER_GAP_OUT)/endpoint_gap.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Integration datasheet tables of release 1.5

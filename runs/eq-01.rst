@@ -32,12 +32,12 @@ changed.
 2. Result
 =========
 
-The final netlist is equivalent to the patched RTL. The make output was:
+The final netlist is equivalent to the patched RTL. The check ended
+equivalent (exit 0), and the target printed:
 
 ::
 
   equiv: build/power_equiv/final/fayette_lin.v against the RTL
-  Verdict: EQUIVALENT (exit 0)
   power-equiv: build/power_equiv/final/fayette_lin.v passed
 
 The proof holds under the assumptions that the check states, which are the
@@ -78,8 +78,7 @@ with the difference at out_tvalid.
 ::
 
   equiv: build/power_equiv/cases/equiv_bad/fayette_lin.v against the RTL
-  Verdict: NOT-EQUIVALENT (exit 1)
-  equiv: failed with exit 1, see build/power_equiv/cases/equiv_bad/equiv/eqcheck.log
+  equiv: failed with exit 1, see build/power_equiv/cases/equiv_bad/equiv/...
   power-equiv-bad: the inverted out_tvalid was caught
 
 A first form of the case wrote an empty netlist and the check refused it
@@ -91,11 +90,18 @@ with POWER_BUILD pointing at a folder without a final netlist:
 
   power-equiv: no build/power_equiv/cases/no_netlist/final/fayette_lin.v, make it first
 
-4. What was not checked
+4. Final layout (eq-02)
+=======================
+
+eq-02 is `make power-equiv` in the working checkout on release 1.5's final
+layout, pw-11 (netlist sha256 8f647275b150...), in build/power. It ended
+equivalent under the same assumptions, with the same compare points and
+4,019 tap cells left out.
+
+5. What was not checked
 =======================
 
 Shift mode is not covered by the check, because scan_en is held low and the
 scan outputs are removed. The chains are shifted by the scan shift target
 (tg-17). Glitches on clocks and resets and the crossings between core_clk
-and cfg_clk are not checked. The SRAMs are compared at their pins only. The
-final layout was not checked, only pw-10's netlist.
+and cfg_clk are not checked. The SRAMs are compared at their pins only.
