@@ -94,7 +94,7 @@ with POWER_BUILD pointing at a folder without a final netlist:
 =======================
 
 eq-02 is `make power-equiv` in the working checkout on release 1.5's final
-layout, pw-11 (netlist sha256 8f647275b150...), in build/power. It ended
+layout, pw-11 (netlist sha256 bd59b5e6889c...), in build/power. It ended
 equivalent under the same assumptions, with the same compare points and
 4,019 tap cells left out.
 
