@@ -190,12 +190,13 @@ power-docs: power-gates-picture power-spare-list
 .PHONY: ci-power
 
 # The bench on the patched RTL, the lockstep against release 1.4 with its
-# bad case, and the leakage check's bad case
+# bad case, and the bad cases of the leakage check and the enable drops
 ci-power: power-src
 	@$(MAKE) --no-print-directory power-bench
 	@$(MAKE) --no-print-directory power-lockstep
 	@$(MAKE) --no-print-directory power-lockstep-bad
 	@$(MAKE) --no-print-directory power-leakage-bad
+	@$(MAKE) --no-print-directory power-enable-drops-bad
 
 # ----------------------------------------------------------------------------
 # Spares: reach with the gates' enables on the reset trees
@@ -255,3 +256,4 @@ endif
 -include power/lockstep.mk
 -include power/equiv.mk
 -include power/idle.mk
+-include power/drops.mk
