@@ -731,8 +731,8 @@ SDC          release 1.4's
 ===========  =====================================================================
 
 The tables below come from the views, logs and sign-off of release 1.5's
-candidate layout, written by `make power-model-vs-flat
-power-integration-tables`.
+final layout (pw-11, sign-off so-power-05), written by `make
+power-model-vs-flat power-integration-tables`.
 
 .. include:: integration_tables_power.rst
    :start-after: .. begin model arcs
@@ -767,6 +767,41 @@ enable from that net and connect the fix's enable. The spare flops close
 their scan chains, after every design flop of the chain, so a fix that uses
 one changes neither chain order nor length. The reach check takes the gate
 enables from the reset trees (make power-reach).
+
+16.3 Idle with a calibration row armed
+--------------------------------------
+
+The idle figure of section 16.1 is taken with an empty map buffer. A lane's
+clock gate stays open while a calibration row is armed and waits for its
+pixel row (fayette_lin block specification, section 21), so a block that
+has taken a calibration row and receives no pixel beat draws more than
+that figure. `make power-idle-armed` measures this state on the final
+layout with a testbench of its own (power/idle_armed_tb.sv). The testbench
+loads one calibration row of 256 beats for head 0, checks that pix_tready
+stays high with no pixel row in progress, and then holds the pixel stream
+idle while the eight line trigger generators run as in the bench's idle
+run. Power is computed at TT from the final netlist's activity over each
+window, as for section 16.1.
+
+The figures of run ia-02 on the final layout (pw-11) are given below. The
+share is of full-load cell power, and the SRAM figures are estimates from
+their typical views.
+
+=============================  ===========  =============  =====  =================
+State                          Cells (mW)   SRAMs (mW)     Share  Window (ns)
+=============================  ===========  =============  =====  =================
+Full load (bench workload)     46.26        35.39          100%   757 to 4,442
+Idle, map buffer empty         4.55         1.55           9.8%   172 to 4,042
+Idle, calibration row armed    5.18         1.55           11.2%  312 to 4,182
+=============================  ===========  =============  =====  =================
+
+The armed row adds 0.63 mW, all of it in the flops (0.34 mW) and the clock
+nets (0.29 mW), since the lane registers are clocked while the row waits.
+The bench's own idle run reads 4.56 mW (9.9%) on the same layout. The
+SRAMs are not clocked in either idle state, so their figure is leakage.
+The figure holds for one armed row at TT. Two or three loaded rows and the
+other corners were not measured. It is a figure for integration and not a
+target of the block.
 
 17. Open items
 ==============

@@ -857,6 +857,66 @@ in this folder, named after the run.
      - 0
      - -
      - pw-10.rst
+   * - pw-11a
+     - uncommitted
+     - final, port buffers held, no setup from scan_en in hold repair; 47.09 mW
+     - +17.1
+     - 0
+     - +3.2
+     - -
+     - 0
+     - -
+     - pw-11.rst
+   * - pw-11b
+     - uncommitted
+     - pw-11a without held port buffers; stopped in the recovery (open nets)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - pw-11.rst
+   * - pw-11c
+     - uncommitted
+     - recovery fixed; 47.11 mW, cell leakage 0.101 mW
+     - +17.3
+     - 0
+     - +3.1
+     - -
+     - 0
+     - -
+     - pw-11.rst
+   * - pw-11
+     - aa7c2d1
+     - final and views, margins 17 ps, release 1.5
+     - +16.2
+     - 0
+     - +3.1
+     - -
+     - 0
+     - -
+     - pw-11.rst
+   * - so-power-04
+     - aa7c2d1
+     - sign-off --only timing of pw-11, SIGNOFF PARTIAL
+     - +19.0
+     - 0
+     - +2.1
+     - -
+     - -
+     - -
+     - pw-11.rst
+   * - so-power-05
+     - 83fc136
+     - release run, fresh clone, --record, SIGNOFF OPEN (full-load goals)
+     - +19.0
+     - 0
+     - +2.1
+     - -
+     - 0
+     - -
+     - pw-11.rst
 
 WNS and hold are the flow's own reports for layout runs and sign-off's
 figures (worst over both modes and corners) for sign-off runs. Area is the
@@ -892,4 +952,10 @@ RTL patch in its forms, ds-01 a trial of downsizing, and pw-07, pw-09 and
 pw-10 the candidate layouts in turn. tg-15, tg-16 and tg-17 ran the target
 scripts on them, and so-power-01 to so-power-03 are their sign-off runs in
 the working checkout (runs/pw-07.rst, pw-09.rst, pw-10.rst). ci-16 and
-ci-17 are CI runs on fresh clones. Area is not given for them.
+ci-17 are CI runs on fresh clones. pw-11a to pw-11c and pw-11 are the
+layouts that set the margins after routing at their cause, tg-18 and
+so-power-04 ran on pw-11, gp-01 and gp-02 compare the flow's timing with
+sign-off's by endpoint on pw-10 and pw-11, and so-power-05 is release 1.5's release run with `--record` on a fresh
+clone of 83fc136, with tg-19 its target scripts (runs/gp-01.rst,
+pw-11.rst). pw-11a to pw-11c ran flow edits that were not committed in
+that form, on top of commits 8437315 to a51b622. Area is not given for them.

@@ -101,16 +101,16 @@ fayette_lin_power,bench_latency_cycles,17
 fayette_lin_power,bench_pixels_per_cycle,8
 fayette_lin_power,bench_steady_from_ns,756.521
 fayette_lin_power,bench_steady_to_ns,4441.78
-fayette_lin_power,cell_area_um2,10119.1
+fayette_lin_power,cell_area_um2,10142.6
 fayette_lin_power,core_area_um2,27440.6
 fayette_lin_power,die_area_um2,29518.9
 fayette_lin_power,excepted_endpoints,0
 fayette_lin_power,exceptions,1
-fayette_lin_power,hold_slack_ns,0.001816
+fayette_lin_power,hold_slack_ns,0.002119
 fayette_lin_power,period_ns,0.625
-fayette_lin_power,power_mw,80.9036
-fayette_lin_power,setup_slack_ns,0.020255
-fayette_lin_power,standard_cell_power_mw,45.5284
+fayette_lin_power,power_mw,80.9237
+fayette_lin_power,setup_slack_ns,0.019032
+fayette_lin_power,standard_cell_power_mw,45.5462
 fayette_lin_power,synth_cells,53876
 fayette_lin_power,timed_endpoints,73607
-fayette_lin_power,wire_length_um,371186
+fayette_lin_power,wire_length_um,371305
