@@ -857,3 +857,10 @@ the static drop follows the average current; and both bench windows keep
 their length when the function is kept. About 0.67 mW of idle power is hold
 and port buffers on the input buses, toggled by the bench's filler data
 while valid is low, the same in every release.
+
+After the candidate layout, case 66's leakage goal was restated as the same
+cut of what the standard cells leak at TT, at most 0.10 mW, which the
+target script holds (plan, section 4; tg-19 read 0.080 mW). The margins
+after routing, raised for one port net on pw-09, were set again from the
+gap between the flow's timing and sign-off's over the near-critical
+endpoints (run records gp-01 and pw-11).
