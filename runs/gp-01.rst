@@ -65,9 +65,11 @@ into u_sheet_align was one of these.
 Recovery. The recovery judged its swaps on the old routes. The downsizing
 took setup from +22.6 to +18.6 ps on the old wires and to +8.4 ps once its
 2,732 nets were routed again and extracted, and it left slews over the
-limit. The routed repair after it then found 84 and 208 slew violations,
-inserted 127 buffers (load_slew from 40 to 165) and sized 262 cells, and
-took setup back to +21.8 ps.
+limit. The routed repair after it found 84 slew violations and took setup
+back to +21.8 ps, and the scan paths' hold pass, which frees scan_en, found
+208 more on the scan enable tree, whose cells the recovery had sized down
+while scan_en was held at 0 and their slack was infinite. Together they
+inserted 127 buffers (load_slew from 40 to 165) and sized 262 cells.
 
 4. Where the buffers came from
 ==============================
