@@ -952,7 +952,7 @@ RTL patch in its forms, ds-01 a trial of downsizing, and pw-07, pw-09 and
 pw-10 the candidate layouts in turn. tg-15, tg-16 and tg-17 ran the target
 scripts on them, and so-power-01 to so-power-03 are their sign-off runs in
 the working checkout (runs/pw-07.rst, pw-09.rst, pw-10.rst). ci-16 and
-ci-17 are CI runs on fresh clones. pw-11a to pw-11c and pw-11 are the
+ci-17, and ci-18 and ci-19 after them, are CI runs on fresh clones. pw-11a to pw-11c and pw-11 are the
 layouts that set the margins after routing at their cause, tg-18 and
 so-power-04 ran on pw-11, gp-01 and gp-02 compare the flow's timing with
 sign-off's by endpoint on pw-10 and pw-11, and so-power-05 is release 1.5's release run with `--record` on a fresh
