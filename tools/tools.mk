@@ -71,11 +71,14 @@ SYNTH_EXTRA_DONT_USE ?=
 
 vt_tag = $(if $(filter SLVT,$(1)),SL,$(if $(filter LVT,$(1)),L,R))
 
+# The SRAM macro of the release (release 1.6 takes fakeram_256x128)
+SRAM_MASTER ?= fakeram_256x64
+
 SYNTH_LIBS ?= $(foreach vt,$(SYNTH_VT),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
-              $(LIB_DIR)/fakeram_256x64.lib
+              $(LIB_DIR)/$(SRAM_MASTER).lib
 SYNTH_LEFS ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
               $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
-              $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+              $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
 
 # ----------------------------------------------------------------------------
 # Content stamps
