@@ -158,7 +158,7 @@ PYTHON_EXE   ?= python3
 LAYOUT_VT    := R L SL
 LAYOUT_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach tag,$(LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
-                $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+                $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
 LAYOUT_GDS   := $(foreach tag,$(LAYOUT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_EMPTY    := fakeram_.*
@@ -563,8 +563,10 @@ utilization-bad:
 # Reset and scan simulations
 # ----------------------------------------------------------------------------
 
+# SRAM_MODEL: the SRAM macro's model, if not tb/fakeram_256x64.sv
+SRAM_MODEL ?=
 sim_vars = SIM="$(SIM)" SIM_NETLIST_FLAGS="$(SIM_NETLIST_FLAGS)" SIM_LIBRARY_FLAG="$(SIM_LIBRARY_FLAG)" \
-           SIM_TOP_FLAG="$(SIM_TOP_FLAG)" CELL_MODELS=$(CELL_MODELS)
+           SIM_TOP_FLAG="$(SIM_TOP_FLAG)" CELL_MODELS=$(CELL_MODELS) SRAM_MODEL=$(SRAM_MODEL)
 
 reset-xcheck: $(CELL_MODELS)
 	$(call need,$(NETLIST))
@@ -672,5 +674,6 @@ include grade/grade.mk
 include base/base.mk
 include eco2/eco2.mk
 include power/power.mk
+include m128/m128.mk
 
 FORCE:

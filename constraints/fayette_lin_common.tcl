@@ -43,9 +43,17 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# fakeram_256x64 has a typical view only, so its delays carry 10% each way
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# The SRAM macros have a typical view only, so their delays carry 10% each
+# way: fakeram_256x64 in releases 1.0 to 1.5, fakeram_256x128 in release
+# 1.6. Only a macro whose view is loaded is named, since a derate given an
+# empty list would fall on every cell.
+foreach sram_cell {fakeram_256x64 fakeram_256x128} {
+  set sram_lib_cells [get_lib_cells -quiet */$sram_cell]
+  if {[llength $sram_lib_cells] > 0} {
+    set_timing_derate -early -cell_delay 0.90 $sram_lib_cells
+    set_timing_derate -late  -cell_delay 1.10 $sram_lib_cells
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Mean clock arrival

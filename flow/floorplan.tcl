@@ -259,11 +259,14 @@ if {$slot_pins_file ne ""} {
     lappend placed_ports {*}$names
   }
 
-  set lanes      [expr {2 * $sram_pairs}]
+  set lanes      [expr {[llength [ports_matching {pix_tdata*}]] / 24}]
   set lane_width [expr {$core_width / $lanes}]
   set centre_x   [expr {$die_ux / 2.0}]
 
-  # Pixel i over lane i on M5, calibration records 2j and 2j+1 over lane pair j on M7
+  # Pixel i over lane i on M5; on M7, the calibration records of the lanes
+  # that an SRAM tile serves over that tile (records 2j and 2j+1 over tile j
+  # of four, 4j to 4j+3 over tile j of two)
+  set cal_bits [expr {256 / $sram_pairs}]
   for {set lane 0} {$lane < $lanes} {incr lane} {
     set x1 [expr {$core_lx + $lane * $lane_width}]
     spread_pins [bus_bits pix_tdata [expr {24 * $lane}] [expr {24 * $lane + 23}]] \
@@ -271,7 +274,7 @@ if {$slot_pins_file ne ""} {
   }
   for {set pair 0} {$pair < $sram_pairs} {incr pair} {
     set x1 [expr {$core_lx + $pair * $tile_width}]
-    spread_pins [bus_bits cal_tdata [expr {64 * $pair}] [expr {64 * $pair + 63}]] \
+    spread_pins [bus_bits cal_tdata [expr {$cal_bits * $pair}] [expr {$cal_bits * ($pair + 1) - 1}]] \
       [lindex $pin_layers_vertical 1] $x1 [expr {$x1 + $tile_width}]
   }
 

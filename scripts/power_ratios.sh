@@ -30,9 +30,10 @@ database=$(cd "$(dirname "$database")" && pwd)/$(basename "$database")
 models=$(cd "$(dirname "$CELL_MODELS")" && pwd)/$(basename "$CELL_MODELS")
 # BENCH_ROOT holds the bench of a patched release, else the project's own.
 # POWER_BENCH_ARGS may set the bench's clock period (+period_ns=...).
+# SRAM_MODEL names the SRAM macro's model if not the 256x64 one.
 bench=${BENCH_ROOT:-$root}
 design=("$bench/rtl/fayette_lin_pkg.sv" "$bench/tb/fayette_lin_tb.sv" "$netlist"
-        "$bench/tb/fakeram_256x64.sv" "${SIM_LIBRARY_FLAG:?}" "$models")
+        "${SRAM_MODEL:-$bench/tb/fakeram_256x64.sv}" "${SIM_LIBRARY_FLAG:?}" "$models")
 
 # The bench reads its cases from the project's root
 cd "$root"

@@ -23,8 +23,9 @@ mkdir -p "$work"
 log=$work/reset_xcheck.log
 
 # ---------------------------------------------------------------- run
+# SRAM_MODEL names the SRAM macro's model if not the 256x64 one
 $SIM ${SIM_NETLIST_FLAGS:-} "$root/rtl/fayette_lin_pkg.sv" "$root/tests/reset_xcheck_tb.sv" \
-  "$netlist" "$root/tb/fakeram_256x64.sv" "${SIM_LIBRARY_FLAG:?}" "$CELL_MODELS" "${SIM_TOP_FLAG:?}" reset_xcheck_tb > "$log" 2>&1
+  "$netlist" "${SRAM_MODEL:-$root/tb/fakeram_256x64.sv}" "${SIM_LIBRARY_FLAG:?}" "$CELL_MODELS" "${SIM_TOP_FLAG:?}" reset_xcheck_tb > "$log" 2>&1
 status=$?
 
 # ---------------------------------------------------------------- verdict

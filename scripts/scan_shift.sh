@@ -28,8 +28,9 @@ mkdir -p "$work"
 log=$work/scan_shift.log
 
 # ---------------------------------------------------------------- run
+# SRAM_MODEL names the SRAM macro's model if not the 256x64 one
 $SIM ${SIM_NETLIST_FLAGS:-} "$root/rtl/fayette_lin_pkg.sv" "$root/tests/scan_shift_tb.sv" \
-  "$netlist" "$root/tb/fakeram_256x64.sv" "${SIM_LIBRARY_FLAG:?}" "$CELL_MODELS" "${SIM_TOP_FLAG:?}" scan_shift_tb \
+  "$netlist" "${SRAM_MODEL:-$root/tb/fakeram_256x64.sv}" "${SIM_LIBRARY_FLAG:?}" "$CELL_MODELS" "${SIM_TOP_FLAG:?}" scan_shift_tb \
   "+chains=$chains" > "$log" 2>&1
 status=$?
 
