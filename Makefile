@@ -257,7 +257,7 @@ picture:
 
 define run_check
 	@mkdir -p $(LOGS)
-	@RESULTS=$(BUILD) CHECK_STAGE=$(1) CHECK_DEF=$(2) CHECK_CHAINS=$(BUILD)/scan_chains.txt \
+	@RESULTS=$(BUILD) CHECK_STAGE=$(1) CHECK_DEF=$(2) CHECK_CHAINS=$(BUILD)/scan_chains.txt FLOW_SETTINGS="$(RELEASE_SETTINGS)" \
 	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(3) | grep -v "^\[\|^read "; \
 	  exit $${PIPESTATUS[0]}
 endef
@@ -272,7 +272,7 @@ check-floorplan-bad: SHELL := /bin/bash
 check-floorplan-bad: $(BUILD)/placed.def $(BUILD)/scan_chains.txt
 	@mkdir -p $(TESTS) $(LOGS)
 	@python3 tests/cases/pin_side/make_case.py $(BUILD)/placed.def $(TESTS)/pin_side.def
-	@if RESULTS=$(BUILD) CHECK_STAGE=placed CHECK_DEF=$(TESTS)/pin_side.def \
+	@if RESULTS=$(BUILD) CHECK_STAGE=placed CHECK_DEF=$(TESTS)/pin_side.def FLOW_SETTINGS="$(RELEASE_SETTINGS)" \
 	    CHECK_CHAINS=$(BUILD)/scan_chains.txt \
 	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(LOGS)/check_pin_side.log 2>&1; then \
 	  echo "check-floorplan-bad: the check passed a pin on the wrong edge"; exit 1; \

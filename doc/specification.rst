@@ -1004,3 +1004,41 @@ After routing, combinational cells whose setup slack is spare take a slower
 Vt twin of the same footprint, and then the next smaller drive, whose nets
 are routed again. Flops, clock gates, clock tree cells and spares keep
 their cells.
+
+22. Release 1.6: the 256x128 derivative
+=======================================
+
+Release 1.6 is release 1.5's function, bit-exact, with the map buffer held
+in six `fakeram_256x128` in place of twelve `fakeram_256x64`. Its clocks,
+modes, port budgets, register map and ID (0x464C0102) are release 1.5's. It
+fits another chip's slot, a 2:1 outline of 244.026 x 120.960 um, and carries
+release 1.3's spare kit in clusters laid out for that outline (release 1.6,
+the 256x128 derivative: the plan).
+
+22.1 Map buffer
+---------------
+
+The three row slots keep their rotation, tags and release rules (section
+5.3). Each slot is two macros, one for each map column. Macro (s, j) holds
+the records of pixels 4j to 4j+3 of slot s at the beat index as address,
+record 4j in the low 32 bits. Three slots of 2 x 256 x 128 bits hold three
+rows of 2048 records.
+
+A calibration beat accepted at edge k is written to both macros of its slot
+at edge k+1, and a pixel beat reads both macros of its slot. Each column
+has its own 128-bit input register behind its own clock gate and its own
+copy of cal_tready, so two copies stand where release 1.5 had four. A
+slot's two macros share its address, write enable and gated clock, so each
+beat clocks two macros where it clocked four, and the macros' dynamic power
+and leakage are half of release 1.5's.
+
+22.2 Outline and pins
+---------------------
+
+The core is 239.706 x 116.640 um at (2.160, 2.160). Pins lie on the same
+edges as in release 1.0 (section 12): pixel and calibration streams,
+core_clk and core_rst_n north, results south, the register bus, galvo
+samples, line triggers, cfg_clk and cfg_rst_n west, and scan east, on M4 to
+M7. The six macros stand against the north edge in two tiles of three, one
+tile for each map column, with their pin edges facing a channel or the
+centre gap.

@@ -64,10 +64,11 @@ grade-fingerprint-check: grade-final
 	  || { echo "grade-fingerprint-check: the rebuilt release 1.2 layout differs from full-09's"; exit 1; }
 
 # Releases 1.0 to 1.4 rebuilt from this checkout equal their records
-# (release 1.4's check is in power/power.mk), and release 1.5 with them
-.PHONY: fingerprints-1.4
+# (release 1.4's check is in power/power.mk), then release 1.5 and 1.6
+.PHONY: fingerprints-1.4 fingerprints-1.5
 fingerprints-1.4: eco1-start-check grade-fingerprint-check base-fingerprint-check eco2-fingerprint-check
-fingerprints: fingerprints-1.4 power-fingerprint-check
+fingerprints-1.5: fingerprints-1.4 power-fingerprint-check
+fingerprints: fingerprints-1.5 m128-fingerprint-check
 
 # The frozen check compares the slot with release 1.0's rebuilt layout
 signoff-1.2: grade-views grade-equiv eco1-start-check

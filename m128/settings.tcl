@@ -27,6 +27,10 @@ set macro_libs   [list $platform_dir/lib/NLDM/$sram_master.lib]
 set core_aspect        2.0
 set frozen_core        {239.706 116.640}
 
+# Starting utilization of the frozen outline, which the floorplan check
+# holds
+set core_utilization   0.636
+
 # A new outline, so the pins are placed by side as in release 1.0, not
 # taken from release 1.2's slot
 set slot_pins_file     ""

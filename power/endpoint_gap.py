@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 # ============================================================================
-# endpoint_gap.py    flow's setup slack against sign-off's, by endpoint
+# endpoint_gap.py    flow's slack against sign-off's, by endpoint
 # ============================================================================
 """Compares the flow's setup slack of each endpoint (a table from
 endpoint_slacks.tcl, in ps) with sign-off's for the same endpoint (its
-timing facts of one mode and corner, in ns). Prints the gap (flow less
+timing facts of one mode and corner, in ns), or with --hold their hold
+slacks. Prints the gap (flow less
 sign-off) over sign-off's worst endpoints and over the endpoints that the
 flow reads within a window of its worst, and the largest gaps in full.
 
-usage: endpoint_gap.py FLOW_TABLE SIGNOFF_FACTS [WORST_COUNT [WINDOW_PS]]
+usage: endpoint_gap.py [--hold] FLOW_TABLE SIGNOFF_FACTS [WORST_COUNT [WINDOW_PS]]
 """
 
 import csv
@@ -24,18 +25,18 @@ def flow_slacks(path):
     return {row["endpoint"]: row for row in rows}
 
 
-def signoff_slacks(path):
+def signoff_slacks(path, check):
     slacks = {}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
-            if fields[:3] != ["slack", "max", "setup"]:
+            if fields[:3] != check:
                 continue
             endpoint, slack = fields[5], float(fields[4]) * 1000.0
             if endpoint not in slacks or slack < slacks[endpoint]:
                 slacks[endpoint] = slack
     if not slacks:
-        raise ValueError(f"{path} holds no setup slacks")
+        raise ValueError(f"{path} holds no {check[2]} slacks")
     return slacks
 
 
@@ -47,14 +48,19 @@ def summary(label, gaps):
 
 
 def main():
-    if len(sys.argv) not in (3, 4, 5):
+    arguments = sys.argv[1:]
+    check = ["slack", "max", "setup"]
+    if arguments[:1] == ["--hold"]:
+        arguments = arguments[1:]
+        check = ["slack", "min", "hold"]
+    if len(arguments) not in (2, 3, 4):
         print(__doc__.strip().splitlines()[-1])
         return 2
-    worst_count = int(sys.argv[3]) if len(sys.argv) > 3 else 100
-    window = float(sys.argv[4]) if len(sys.argv) > 4 else 30.0
+    worst_count = int(arguments[2]) if len(arguments) > 2 else 100
+    window = float(arguments[3]) if len(arguments) > 3 else 30.0
     try:
-        flow = flow_slacks(sys.argv[1])
-        signoff = signoff_slacks(sys.argv[2])
+        flow = flow_slacks(arguments[0])
+        signoff = signoff_slacks(arguments[1], check)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"endpoint_gap: FAIL, {error}")
         return 1

@@ -87,7 +87,7 @@ POWER_CFG := signoff/fayette_lin_power.toml
 
 # Releases 1.0 to 1.4 are rebuilt and checked by fingerprint first; release
 # 1.4's layout is also the start of the frozen check
-signoff-1.5: power-synth power-views fingerprints
+signoff-1.5: power-synth power-views fingerprints-1.5
 	@$(SIGNOFF) run $(POWER_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_power; \
 	  status=$$?; $(MAKE) check-targets-power || exit 1; exit $$status
 

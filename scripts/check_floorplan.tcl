@@ -8,7 +8,7 @@ source $flow_dir/settings.tcl
 set_thread_count $threads
 
 set utilization_tolerance 0.015
-set aspect_range          {5.5 6.5}
+set aspect_range          [list [expr {$core_aspect - 0.5}] [expr {$core_aspect + 0.5}]]
 set signal_layers_allowed {M1 M2 M3 M4 M5 M6 M7}
 set supply_pin_layer      M9
 
@@ -286,8 +286,16 @@ proc run_checks {} {
     cfg_*      west
     scan_*     east
   }
-  set lane_width [expr {$core_width / (2 * $sram_pairs)}]
+  set lanes      0
+  foreach bterm [$block getBTerms] {
+    if {[string match {pix_tdata*} [$bterm getName]]} {
+      incr lanes
+    }
+  }
+  set lanes      [expr {$lanes / 24}]
+  set lane_width [expr {$core_width / $lanes}]
   set tile_width [expr {$core_width / $sram_pairs}]
+  set cal_bits   [expr {256 / $sram_pairs}]
   set pin_misses 0
   set checked 0
   foreach bterm [$block getBTerms] {
@@ -341,7 +349,7 @@ proc run_checks {} {
           set lane [expr {$bit / 24}]
           set span [list [expr {[um [$core xMin]] + $lane * $lane_width}] [expr {[um [$core xMin]] + ($lane + 1) * $lane_width}]]
         } elseif {[regexp {^cal_tdata\[([0-9]+)\]$} $name -> bit]} {
-          set pair [expr {$bit / 64}]
+          set pair [expr {$bit / $cal_bits}]
           set span [list [expr {[um [$core xMin]] + $pair * $tile_width}] [expr {[um [$core xMin]] + ($pair + 1) * $tile_width}]]
         }
         if {$span ne "" && ($x < [lindex $span 0] - 0.5 || $x > [lindex $span 1] + 0.5)} {

@@ -1,10 +1,11 @@
 # ============================================================================
-# endpoint_slacks.tcl    setup slack of every near-critical endpoint
+# endpoint_slacks.tcl    slack of every near-critical endpoint
 # ============================================================================
 #
 # Variables  SLACK_DB, SLACK_SDC, SLACK_SPEF, SLACK_OUT (tab-separated:
 #            endpoint, slack in ps, startpoint, driver cells of the path's
-#            three largest net delays), SLACK_WINDOW (ps, default 80)
+#            three largest net delays), SLACK_WINDOW (ps, default 80),
+#            SLACK_DELAY (max for setup, the default, or min for hold)
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
@@ -23,6 +24,11 @@ foreach name {SLACK_DB SLACK_SDC SLACK_SPEF} {
   }
 }
 set window [expr {[info exists ::env(SLACK_WINDOW)] ? $::env(SLACK_WINDOW) : 80}]
+set delay  [expr {[info exists ::env(SLACK_DELAY)] && $::env(SLACK_DELAY) ne "" ? $::env(SLACK_DELAY) : "max"}]
+if {$delay ni {max min}} {
+  puts "endpoint_slacks: FAIL, SLACK_DELAY is $delay, not max or min"
+  exit 1
+}
 
 # The flow's corners, as its routed stages load them. The port loads of the
 # constraints count only once the parasitics are read after them.
@@ -38,7 +44,7 @@ foreach scene $timing_scenes {
 # Endpoints
 # ----------------------------------------------------------------------------
 
-set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+set paths [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
              -unique_paths_to_endpoint -slack_max [expr {$window}]]
 if {[llength $paths] == 0} {
   puts "endpoint_slacks: FAIL, no endpoint within $window ps"
