@@ -864,3 +864,105 @@ target script holds (plan, section 4; tg-19 read 0.080 mW). The margins
 after routing, raised for one port net on pw-09, were set again from the
 gap between the flow's timing and sign-off's over the near-critical
 endpoints (run records gp-01 and pw-11).
+
+9. Review of the 256x128 derivative plan (release 1.6)
+======================================================
+
+The plan of release 1.6 (fayette_lin release 1.6, the 256x128 derivative:
+the plan) was reviewed before the first layout trial by a review that took
+no part in it. It got the requirements, the locked limits, the
+specification, release 1.5's plan, records and tables, the plan with the
+RTL patch, settings, spare kit and macro model, the flow scripts the plan
+relies on, the kit's views of both macros, and the derivative's floorplan
+and grid databases. It worked the row rotation with two macros a row under
+a late calibration row and back-pressure, a register write and reset while
+the map buffer is busy, shift and capture with the macros as black boxes,
+the read data's reach at 625 ps at SS, hold at FF on the write buses, the
+pin edges' congestion and the input pins over the macros, the clock
+insertion to the macros, the drop under the M8 and M9 straps and the die
+area against the 62% rule. It ran no simulation, layout step or sign-off.
+The last column names the run or test that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 77
+     - The plan halved all of release 1.5's 35.38 mW of macro power. Only
+       the clock pins' 33.53 mW and the 1.55 mW of leakage halve; the
+       0.32 mW of switching on the read nets stays, since a beat still
+       changes 256 read bits. The estimate of 17.85 mW misses the goal of
+       17.7 mW, and power_mw misses by as much.
+     - medium
+     - The goals stand. The plan splits the figure into its parts, the
+       first trial measures them, and the read nets' capacitance is
+       brought down to about half of release 1.5's if they miss.
+     - m128-classes on each trial; goals of signoff-1.6
+   * - 78
+     - The outline starts at 63.6% (64.1% with taps), not the
+       requirements' 62%: release 1.0's rule at 62% gives 30,270.5 um2 on
+       the derivative's netlist, over the slot's 29,519 um2, and no 2:1
+       outline within that area starts at 62%. The floorplan check holds
+       the derivative to 63.6%.
+     - medium
+     - The slot's area holds, as the release asks. The departure and its
+       reason are stated in the plan (section 3), the settings and the
+       specification (section 22.2), and listed in the README.
+     - m128-check-floorplan; die_area_um2 goal of signoff-1.6
+   * - 79
+     - The south band holds about 5,300 um2 of cells at the placement
+       density, and the lanes alone need 6,900 um2, so the output FIFO,
+       the register file and the sheet alignment spill into the centre
+       gap, the west end gap and channel 0, which also carries column 0's
+       input register, hold cells and three spare clusters.
+     - low
+     - An area budget by region in the plan (section 4.3); the trials
+       report cells by region, channel 0's density and the slack of
+       out_tready and the galvo and line ports.
+     - placement of each trial (run record m128-01)
+   * - 80
+     - The plan's text had three wrong figures: a third of the north edge
+       over macros (42%, 80 pixel and 108 calibration pins), delay cells
+       on the tied-high chip enable, and 128 input-register flops (256).
+     - low
+     - Text corrected. The port buffers of the pins over the macros land
+       at the tops of the channels and the centre gap, which the trials
+       check beside the macros' clock pins.
+     - document review; placement of each trial
+
+The review found these to hold: the patch changes only widths and names
+in the map buffer, so the rotation, slot gates, addresses, write enables
+and ready logic are release 1.5's, and record 4j+k is calibration bits
+32(4j+k) and up as before; reset and register writes reach the map buffer
+as before, and the ready-copy check follows the columns; the macros are in
+no chain and every flop is a scan flop; the worst read route is about 110
+um with about 290 ps left after the macro's 240 ps; the macros have 822
+timed inputs against 876, which took 962 hold cells in release 1.5; the
+macro pins sit on M4 tracks and the channels keep 10.8 um of rows; each
+slot gate drives two clock pins 154 um apart; the M8 pairs reach within
+0.34 um of the core's top over the macros; the spares' farthest cell is
+26.5 um from a cluster.
+
+Writing the function checks of the derivative showed these weaknesses,
+which stay:
+
+* The lockstep compares outputs only after the bench has checked the same
+  edge, and the bench stops at its first mismatch, so in 6 of the 12 runs
+  of a faulty map buffer the lockstep saw no difference while the bench
+  failed (release 1.5's lockstep has the same limit). Cycles where both
+  releases drive X on an output compare nothing (936 cycles of out_tdata
+  and 3,553 of csr_rdata in the workload run).
+* The bench and the lockstep see outputs only, so they cannot tell that
+  records sit in the macros in the order of section 22.1 as long as writes
+  and reads are permuted alike.
+* The project's macro model does not corrupt its memory on an unknown
+  address or write enable with ce_in high, as the kit's model does, so a
+  simulation would not show that hazard.
+* The ready-copy check of the top loops over a literal two columns, and
+  nothing at elaboration checks that a column's word is the macro's 128
+  bits; the package's SRAMS still counts lane pairs.

@@ -1035,7 +1035,10 @@ and leakage are half of release 1.5's.
 22.2 Outline and pins
 ---------------------
 
-The core is 239.706 x 116.640 um at (2.160, 2.160). Pins lie on the same
+The core is 239.706 x 116.640 um at (2.160, 2.160). The new slot allows at
+most 29,519 um2, and release 1.0's rule at 62% gives 30,270.5 um2 on the
+derivative's netlist, so the outline is the widest 2:1 one within the slot
+and starts at 63.6%. Pins lie on the same
 edges as in release 1.0 (section 12): pixel and calibration streams,
 core_clk and core_rst_n north, results south, the register bus, galvo
 samples, line triggers, cfg_clk and cfg_rst_n west, and scan east, on M4 to

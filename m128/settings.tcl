@@ -28,7 +28,8 @@ set core_aspect        2.0
 set frozen_core        {239.706 116.640}
 
 # Starting utilization of the frozen outline, which the floorplan check
-# holds
+# holds. It departs from the requirements' 62%, since no 2:1 outline within
+# the slot's 29,519 um2 starts there.
 set core_utilization   0.636
 
 # A new outline, so the pins are placed by side as in release 1.0, not
