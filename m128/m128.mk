@@ -161,6 +161,19 @@ m128-spare-list:
 	  --out doc/spare_cells_1.6.csv
 
 # ----------------------------------------------------------------------------
+# Cell area by floorplan region
+# ----------------------------------------------------------------------------
+
+M128_REGIONS_DEF ?= $(M128_BUILD)/placed.def
+
+.PHONY: m128-regions
+
+m128-regions:
+	$(call need,$(M128_REGIONS_DEF))
+	@python3 m128/regions.py $(M128_REGIONS_DEF) $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/$(M128_MACRO).lef
+
+# ----------------------------------------------------------------------------
 # Flow's slack against sign-off's, by endpoint
 # ----------------------------------------------------------------------------
 

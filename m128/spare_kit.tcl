@@ -52,20 +52,21 @@ set spare_tiehi_cell TIEHIx1_ASAP7_75t_L
 # um apart. Above it, three clusters 28 um apart up each gap between SRAM
 # pin edges and in each end gap, and two columns of three in the 52 um
 # centre gap. Release 1.3 had 39 clusters for its 53,900 cells; these are
-# 40 for 54,100. The cfg_clk spares stand west of x = 75 um, near the
-# register file and the west edge's register bus pins.
+# 40 for 54,100. The cfg_clk spares stand west of x = 150 um: placement
+# puts the register file in the centre gap (x 85 to 135 um) and its bus
+# interface at the west edge (run m128-01).
 set spare_clusters {}
 for {set column 0} {$column < 11} {incr column} {
   set x [expr {2.16 + 239.706 * ($column + 0.5) / 11}]
-  set kind [expr {$x < 75.0 ? "cfg" : "core"}]
+  set kind [expr {$x < 150.0 ? "cfg" : "core"}]
   lappend spare_clusters [format "b%02d_lo" $column] $x 10.00 $kind
   lappend spare_clusters [format "b%02d_hi" $column] $x 26.00 $kind
 }
 foreach {name x kind} {
   w   14.66  cfg
   c0  53.61  cfg
-  m0 109.50  core
-  m1 134.45  core
+  m0 109.50  cfg
+  m1 134.45  cfg
   c1 190.34  core
   e  229.33  core
 } {
