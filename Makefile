@@ -295,7 +295,7 @@ CI_FUNCTION   ?= lock,design,bench
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-layout ci-slack check-slack-bad
 
 ci: ci-model ci-function bench-random-init ci-flow ci-early ci-layout check-floorplan check-floorplan-bad ci-slack check-slack-bad \
-    ci-eco1 ci-grade ci-base ci-eco2 ci-power
+    ci-eco1 ci-grade ci-base ci-eco2 ci-power ci-m128-function
 	@echo "ci: passed"
 
 # The committed cases must be exactly what the generator writes
