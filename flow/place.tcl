@@ -25,6 +25,10 @@ if {$spare_kit_file ne ""} {
   source $flow_dir/spares.tcl
 }
 
+if {$sram_read_buffer ne ""} {
+  buffer_sram_reads
+}
+
 source $flow_dir/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------

@@ -143,6 +143,12 @@ set cts_swap_rounds    0
 # placement
 set spare_kit_file     ""
 
+# Buffer put at every SRAM read pin after global placement, so that a
+# standard cell drives the wire to the pin's loads (release 1.6; empty for
+# none)
+set sram_read_buffer   ""
+set sram_read_buffer_um 0.0
+
 # Spare gates' enables: tied high, or taken from the reset tree's stages of
 # each clock (regular expressions on the flops' names); spare flops in the
 # middle of their chains, or after every design flop of their chain

@@ -137,6 +137,56 @@ proc scan_enable_root_delay {target parasitics} {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM read buffers
+# ----------------------------------------------------------------------------
+
+# A read pin of an SRAM whose farthest load lies more than
+# sram_read_buffer_um away gets a buffer just outside the macro's halo, level
+# with the pin, which then drives the pin's loads. The buffers are kept as
+# they are.
+proc buffer_sram_reads {} {
+  global sram_master sram_read_buffer sram_read_buffer_um sram_halo
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set buffers {}
+  set short 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set reach 0.0
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getInst] eq $inst} {
+          continue
+        }
+        lassign [[$load getInst] getLocation] load_x load_y
+        set distance [expr {double(abs($load_x - [$pin xMin]) + abs($load_y - [$pin yMin])) / $dbu}]
+        set reach [expr {max($reach, $distance)}]
+      }
+      if {$reach <= $sram_read_buffer_um} {
+        incr short
+        continue
+      }
+      set x [expr {[$pin xMin] <= [$box xMin] ? double([$box xMin]) / $dbu - $sram_halo - 0.5
+                                                : double([$box xMax]) / $dbu + $sram_halo + 0.5}]
+      set y [expr {double([$pin yMin] + [$pin yMax]) / 2 / $dbu}]
+      lappend buffers [insert_buffer -buffer_cell $sram_read_buffer -net [[$iterm getNet] getName] \
+        -location [list $x $y] -buffer_name sram_read -net_name sram_read]
+    }
+  }
+  if {[llength $buffers] > 0} {
+    set_dont_touch $buffers
+  }
+  puts "buffer_sram_reads: [llength $buffers] $sram_read_buffer at the read pins, $short pins within $sram_read_buffer_um um of their loads left as they are"
+}
+
+# ----------------------------------------------------------------------------
 # Routed repairs
 # ----------------------------------------------------------------------------
 

@@ -27,6 +27,7 @@ GROUPS = [
     ("Logic, lanes", ["logic, g_lane"]),
     ("Logic, other units", ["logic, "]),
     ("Repair and port buffers", ["repair_buffer"]),
+    ("SRAM read buffers", ["sram_read_buffer"]),
     ("Hold cells, SRAM inputs", ["hold_sram_inputs"]),
     ("Hold cells, other functional", ["hold_functional"]),
     ("Hold cells, scan data", ["hold_scan_data"]),
@@ -112,6 +113,9 @@ def main():
     rows = []
     totals = [[0.0] * 3 for _ in layouts]
     for name, _ in GROUPS:
+        # Read buffers came with release 1.6; tables without them keep their rows
+        if name == "SRAM read buffers" and not any(name in data[0] for _, data in layouts):
+            continue
         row = [name]
         for index, (_, (classes, cells, _, _)) in enumerate(layouts):
             values = classes.get(name, [0.0, 0.0, 0.0])

@@ -161,6 +161,8 @@ proc classify {block} {
       # A flop that no clock port reaches
       dict set class $name flop
       dict set gated $name "?"
+    } elseif {[string match sram_read* $name]} {
+      dict set class $name sram_read_buffer
     } elseif {[string match hold* $name]} {
       dict set class $name [hold_kind $inst]
     } elseif {[string match TIE* $master]} {
