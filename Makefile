@@ -49,6 +49,10 @@ endef
 # settings, and a later release names its own files, read after it
 FLOW_DIR         := flow
 RELEASE_SETTINGS ?=
+
+# Scripts outside the stages read the release's settings too (its macro's
+# views above all)
+export FLOW_SETTINGS = $(RELEASE_SETTINGS)
 RELEASE_FILES    ?=
 FLOW_COMMON      := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl $(RELEASE_SETTINGS) $(RELEASE_FILES)
 

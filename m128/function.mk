@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: m128-sram-model m128-sram-model-bad m128-sram-model-fault m128-bench m128-bench-one m128-bench-bad
-.PHONY: ci-m128-function
+.PHONY: ci-m128-function m128-mutant-ready
 
 M128_FUNC_BUILD ?= build/m128_func
 M128_FUNC_LOGS  := $(M128_FUNC_BUILD)/logs
@@ -12,7 +12,8 @@ ifneq ($(filter $(abspath $(M128_BUILD)) $(abspath $(M128_BUILD))/%,$(abspath $(
 $(error M128_FUNC_BUILD is inside $(M128_BUILD), the layout's own folder)
 endif
 
-M128_FUNC_TARGETS := m128-sram-model m128-sram-model-bad m128-sram-model-fault m128-bench m128-bench-one m128-bench-bad
+M128_FUNC_TARGETS := m128-sram-model m128-sram-model-bad m128-sram-model-fault m128-bench m128-bench-one m128-bench-bad \
+                     m128-mutant-ready
 
 # Runs go side by side on one thread each
 $(M128_FUNC_TARGETS): SIM_THREADS := 1
@@ -182,6 +183,29 @@ m128-bench-bad: m128-src $(CELL_MODELS)
 	echo "$@: workload with the or_write model caught, $$(grep -m 1 '^BENCH FAIL' $$log | cut -c 1-160)"
 
 # ----------------------------------------------------------------------------
+# Sign-off's surviving mutant
+# ----------------------------------------------------------------------------
+
+# Sign-off's mutant run on the first layout (so-m128-01) left one survivor:
+# the ready copy of a map column reset to 1. The bench cannot see it, since
+# the copy agrees with cal_tready again one edge after reset. The top's
+# assertion that each copy equals cal_tready fails the simulation, so the
+# resets run on the mutant must exit with that message.
+m128-mutant-ready: M128_BENCH_COPY := $(M128_FUNC_BUILD)/mutant_ready
+m128-mutant-ready: M128_BENCH_LOGS := $(M128_FUNC_LOGS)/mutant_ready
+
+m128-mutant-ready: m128-src $(CELL_MODELS)
+	$(m128_bench_copy)
+	@sed -i '/if (!rst_n) begin/{n;s/ready_copy <= 1.b0;/ready_copy <= 1'"'"'b1;/}' $(M128_BENCH_COPY)/rtl/map_buffer.sv
+	@grep -q "ready_copy <= 1'b1;" $(M128_BENCH_COPY)/rtl/map_buffer.sv || { echo "$@: the mutant was not made"; exit 1; }
+	@$(call m128_bench_run,resets)
+	@log=$(M128_BENCH_LOGS)/bench_resets.log; status=$$(cat $$log.status 2>/dev/null || echo 2); \
+	if $(call m128_bench_passed,$$status,$$log); then echo "$@: the resets run passed the mutant"; exit 1; fi; \
+	grep -q 'calibration ready copy of map column [01] differs' $$log \
+	  || { echo "$@: the run failed, but not on the ready copy, exit $$status, log in $$log"; exit 1; }; \
+	echo "$@: the mutant was caught by the ready-copy assertion"
+
+# ----------------------------------------------------------------------------
 # Continuous integration of release 1.6's function
 # ----------------------------------------------------------------------------
 
@@ -192,5 +216,6 @@ ci-m128-function: m128-src power-src
 	@$(MAKE) --no-print-directory m128-sram-model-bad
 	@$(MAKE) --no-print-directory m128-bench
 	@$(MAKE) --no-print-directory m128-bench-bad
+	@$(MAKE) --no-print-directory m128-mutant-ready
 	@$(MAKE) --no-print-directory m128-lockstep
 	@$(MAKE) --no-print-directory m128-lockstep-bad

@@ -81,7 +81,8 @@ signoff-1.6: m128-synth m128-views fingerprints
 	  status=$$?; $(MAKE) check-targets-m128 || exit 1; exit $$status
 
 M128_TARGET_VARS = BUILD=$(M128_BUILD) NETLIST=$(M128_FINAL).v SDC=$(BASE_SDC) FUNC_SDC=$(BASE_SDC) \
-                   TARGETS=$(M128_BUILD)/targets SRAM_MASTER=$(M128_MACRO) SRAM_MODEL=$(abspath $(M128_MODEL))
+                   TARGETS=$(M128_BUILD)/targets SRAM_MASTER=$(M128_MACRO) SRAM_MODEL=$(abspath $(M128_MODEL)) \
+                   RELEASE_SETTINGS="$(M128_SETTINGS)"
 
 # The release 1.2 targets at 1.6 GHz, the spares' reach, and the power
 # classes of the layout with its standard-cell power and leakage

@@ -9,10 +9,14 @@ patience = 3
 # cfg_clk is core_clk divided by two outside the block, in phase
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# A trial in another folder is judged with -D layout=FOLDER
+[vars]
+layout = "build/m128"
+
 [files]
-synth = "build/m128/synth/fayette_lin.v"
-def   = "build/m128/final/fayette_lin.def"
-gds   = "build/m128/final/fayette_lin.gds"
+synth = "$layout/synth/fayette_lin.v"
+def   = "$layout/final/fayette_lin.def"
+gds   = "$layout/final/fayette_lin.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
