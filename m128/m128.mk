@@ -84,11 +84,13 @@ M128_TARGET_VARS = BUILD=$(M128_BUILD) NETLIST=$(M128_FINAL).v SDC=$(BASE_SDC) F
                    TARGETS=$(M128_BUILD)/targets SRAM_MASTER=$(M128_MACRO) SRAM_MODEL=$(abspath $(M128_MODEL)) \
                    RELEASE_SETTINGS="$(M128_SETTINGS)"
 
-# The release 1.2 targets at 1.6 GHz, the spares' reach, and the power
-# classes of the layout with its standard-cell power and leakage
+# The release 1.2 targets at 1.6 GHz, the floorplan check, the spares'
+# reach, and the power classes of the layout with its standard-cell power
+# and leakage
 check-targets-m128: m128-src
 	@$(MAKE) --no-print-directory check-targets $(M128_TARGET_VARS) BENCH_ROOT=$(abspath $(M128_SRC)) \
 	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625 POWER_IDLE_LIMIT=0.10
+	@$(MAKE) --no-print-directory m128-check-floorplan
 	@$(MAKE) --no-print-directory m128-reach
 	@$(MAKE) --no-print-directory m128-classes
 	@$(MAKE) --no-print-directory m128-cell-power
@@ -162,6 +164,45 @@ m128-spare-list:
 	  --out doc/spare_cells_1.6.csv
 
 # ----------------------------------------------------------------------------
+# Integration datasheet tables, picture and spare list
+# ----------------------------------------------------------------------------
+
+.PHONY: m128-model-vs-flat m128-integration-tables m128-lanes-picture m128-docs
+
+m128-model-vs-flat:
+	@$(MAKE) --no-print-directory model-vs-flat $(M128_TARGET_VARS)
+
+m128-integration-tables:
+	@$(MAKE) --no-print-directory integration-tables $(M128_TARGET_VARS) \
+	  SIGNOFF_RESULTS=build/signoff/fayette_lin_m128 INTEGRATION_OUT=doc/integration_tables_m128.rst
+
+m128-lanes-picture:
+	$(call need,$(M128_FINAL).def)
+	@mkdir -p $(M128_LOGS)
+	@$(PYTHON_EXE) m128/picture.py --def $(M128_FINAL).def \
+	  --lef $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(PLATFORM_DIR)/lef/$(M128_MACRO).lef \
+	  --out $(M128_FINAL)_lanes.png > $(M128_LOGS)/picture_lanes.log 2>&1 || { tail -n 20 $(M128_LOGS)/picture_lanes.log; exit 1; }
+	@tail -n 1 $(M128_LOGS)/picture_lanes.log
+
+# Generated from the final layout: the picture and the spare list
+m128-docs: m128-lanes-picture m128-spare-list
+	@cp $(M128_FINAL)_lanes.png doc/images/fayette_lin_m128.png
+
+# ----------------------------------------------------------------------------
+# SRAM read nets of the final layout
+# ----------------------------------------------------------------------------
+
+.PHONY: m128-read-nets
+
+m128-read-nets:
+	$(call need,$(M128_FINAL).odb $(M128_FINAL).spef)
+	@mkdir -p $(M128_LOGS)
+	@RESULTS=$(M128_BUILD) READ_DB=$(M128_FINAL).odb READ_SDC=$(BASE_SDC) READ_SPEF=$(M128_FINAL).spef \
+	  FLOW_SETTINGS="$(M128_SETTINGS)" TARGET_THREADS=$(TARGET_THREADS) \
+	  $(PNR) -exit -no_splash m128/read_nets.tcl > $(M128_LOGS)/read_nets.log 2>&1; status=$$?; \
+	  sed -n '/^macro /,$$p' $(M128_LOGS)/read_nets.log; exit $$status
+
+# ----------------------------------------------------------------------------
 # Cell area by floorplan region
 # ----------------------------------------------------------------------------
 
@@ -182,7 +223,10 @@ m128-regions:
 # beside a sign-off run's facts of the same mode and corner
 M128_GAP_SIGNOFF ?= build/signoff/fayette_lin_m128
 M128_GAP_OUT     := $(M128_BUILD)/reports/endpoint_gap
-M128_GAP_VIEWS   := func:SS:max:$(BASE_SDC) shift:SS:max:$(SHIFT_SDC) func:FF:min:$(BASE_SDC) shift:FF:min:$(SHIFT_SDC)
+# Views: mode, corner, delay, constraints and the window (ps) below which
+# the flow's endpoints are read; shift setup has nanoseconds to spare
+M128_GAP_VIEWS   := func:SS:max:$(BASE_SDC):80 shift:SS:max:$(SHIFT_SDC):7000 \
+                    func:FF:min:$(BASE_SDC):80 shift:FF:min:$(SHIFT_SDC):80
 
 .PHONY: m128-endpoint-gap
 
@@ -191,11 +235,11 @@ m128-endpoint-gap:
 	$(call need,$(M128_FINAL).odb $(M128_FINAL).spef)
 	@mkdir -p $(M128_GAP_OUT)
 	@status=0; for view in $(M128_GAP_VIEWS); do \
-	  IFS=: read -r mode corner delay sdc <<< "$$view"; name=$${mode}_$${corner}_$${delay}; \
+	  IFS=: read -r mode corner delay sdc window <<< "$$view"; name=$${mode}_$${corner}_$${delay}; \
 	  facts=$(M128_GAP_SIGNOFF)/timing/$$mode/$$corner/sta.tsv; \
 	  [ -r $$facts ] || { echo "m128-endpoint-gap: no $$facts"; status=1; continue; }; \
 	  RESULTS=$(M128_BUILD) SLACK_DB=$(M128_FINAL).odb SLACK_SDC=$$sdc SLACK_SPEF=$(M128_FINAL).spef \
-	    SLACK_DELAY=$$delay SLACK_OUT=$(M128_GAP_OUT)/flow_$$name.tsv TARGET_THREADS=$(TARGET_THREADS) \
+	    SLACK_DELAY=$$delay SLACK_WINDOW=$$window SLACK_OUT=$(M128_GAP_OUT)/flow_$$name.tsv TARGET_THREADS=$(TARGET_THREADS) \
 	    FLOW_SETTINGS="$(M128_SETTINGS)" \
 	    $(PNR) -exit -no_splash scripts/endpoint_slacks.tcl > $(M128_GAP_OUT)/endpoint_slacks_$$name.log 2>&1 \
 	    || { tail -n 5 $(M128_GAP_OUT)/endpoint_slacks_$$name.log; status=1; continue; }; \

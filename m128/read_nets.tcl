@@ -43,7 +43,7 @@ foreach inst [lsort -dictionary -index 0 [lmap inst [$block getInsts] {list [$in
       continue
     }
     set net [get_nets -of_objects [get_pins $name/$pin]]
-    lappend caps [expr {1e15 * [get_property $net capacitance]}]
+    lappend caps [get_property $net capacitance]
     incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
   }
   set slack [get_property [lindex [find_timing_paths -through [get_pins $name/rd_out*] -path_delay max] 0] slack]

@@ -49,13 +49,14 @@ set sram_pairs         2
 set sram_width         16.72
 set sram_height        84.00
 
-# A read pin whose loads lie more than 6 um away drives a buffer at the pin.
-# The read nets averaged 3.24 fF (run m128-01), 6.1 fF from slot 2 and 2.6 fF
-# across the channels, and their switching kept the macros at 17.85 mW. A
-# buffer on every pin cost its own 0.52 mW for 0.23 mW off the macros (run
-# m128-02), while the short nets of slot 1 gain nothing from one.
-set sram_read_buffer    BUFx2_ASAP7_75t_R
-set sram_read_buffer_um 6.0
+# The read pins drive their loads themselves. Their nets averaged 3.24 fF
+# (run m128-01), and their switching keeps the macros at 17.85 mW against the
+# goal of 17.7 mW. Buffers at the pins met that goal but cost more than they
+# took off the macros: 0.52 mW for 0.23 mW on all 768 pins (m128-02), 0.43
+# mW on the 525 whose loads lie beyond 6 um (m128-03) and 0.32 mW with
+# HB1xp67 there (m128-04), which took full-load cell power or idle over
+# their goals. The goal is left open (run record m128-01).
+set sram_read_buffer    ""
 
 # ----------------------------------------------------------------------------
 # Spares (plan section 6)

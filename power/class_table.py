@@ -157,7 +157,12 @@ def main():
                 s = data[3][run]
                 row += [s["reads"], s["writes"], s["accesses_per_cycle"]]
             rows.append(row)
-        print("SRAM accesses over each run's window, all twelve SRAMs.\n")
+        counts = sorted({data[1].get("sram", 0) for _, data in layouts})
+        if counts == [12]:
+            print("SRAM accesses over each run's window, all twelve SRAMs.\n")
+        else:
+            print("SRAM accesses over each run's window, all the SRAMs of each release ("
+                  + ", ".join(f"{label}: {data[1].get('sram', 0)}" for label, data in layouts) + ").\n")
         print(table(headers, rows))
 
 
