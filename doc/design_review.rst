@@ -900,9 +900,10 @@ The last column names the run or test that covers each case.
        17.7 mW, and power_mw misses by as much.
      - medium
      - The goals stand. The plan splits the figure into its parts, the
-       first trial measures them, and the read nets' capacitance is
-       brought down to about half of release 1.5's if they miss.
-     - m128-classes on each trial; goals of signoff-1.6
+       first trial measured them (17.852 mW: 16.763, 0.316 and 0.773),
+       and buffers at the read pins were tried three ways. Each met the
+       macro goal and missed another, so the goal stays open.
+     - runs m128-01 to m128-04, so-m128-01 and so-m128-03; tb/pending
    * - 78
      - The outline starts at 63.6% (64.1% with taps), not the
        requirements' 62%: release 1.0's rule at 62% gives 30,270.5 um2 on
@@ -922,9 +923,10 @@ The last column names the run or test that covers each case.
        input register, hold cells and three spare clusters.
      - low
      - An area budget by region in the plan (section 4.3); the trials
-       report cells by region, channel 0's density and the slack of
-       out_tready and the galvo and line ports.
-     - placement of each trial (run record m128-01)
+       report cells by region. Placement put the output FIFO along the
+       band and the register file in the centre gap, and the cfg_clk
+       spares were moved there.
+     - m128-regions on m128-01 (run record m128-01); m128-reach
    * - 80
      - The plan's text had three wrong figures: a third of the north edge
        over macros (42%, 80 pixel and 108 calibration pins), delay cells
