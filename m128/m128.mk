@@ -172,9 +172,11 @@ m128-spare-list:
 m128-model-vs-flat:
 	@$(MAKE) --no-print-directory model-vs-flat $(M128_TARGET_VARS)
 
+M128_SIGNOFF_RESULTS ?= build/signoff/fayette_lin_m128
+
 m128-integration-tables:
 	@$(MAKE) --no-print-directory integration-tables $(M128_TARGET_VARS) \
-	  SIGNOFF_RESULTS=build/signoff/fayette_lin_m128 INTEGRATION_OUT=doc/integration_tables_m128.rst
+	  SIGNOFF_RESULTS=$(M128_SIGNOFF_RESULTS) INTEGRATION_OUT=doc/integration_tables_m128.rst
 
 m128-lanes-picture:
 	$(call need,$(M128_FINAL).def)
