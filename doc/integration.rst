@@ -803,7 +803,104 @@ The figure holds for one armed row at TT. Two or three loaded rows and the
 other corners were not measured. It is a figure for integration and not a
 target of the block.
 
-17. Open items
+17. Release 1.6, the 256x128 derivative
+=======================================
+
+Release 1.6 is release 1.5's function for another chip's slot, with the
+map buffer in six `fakeram_256x128` (fayette_lin block specification,
+section 22; release 1.6, the 256x128 derivative: the plan). It answers the
+register bus with the same ID as releases 1.4 and 1.5, 0x464C0102, and
+its register map, clocks, modes and port budgets are release 1.5's. Its
+views are made by `make m128-views` in ``build/m128`` under the names of
+section 9, and every section above holds for it with the figures of this
+section in place of release 1.0's.
+
+17.1 Outline and pins
+---------------------
+
+The block is a 2:1 rectangle of 244.026 x 120.960 um (29,517.4 um2), core
+239.706 x 116.640 um at (2.160, 2.160). Pins lie on the edges of release
+1.0's plan (section 2): pixel and calibration streams, core_clk and
+core_rst_n north, results south, the register bus, galvo samples, line
+triggers, cfg_clk and cfg_rst_n west, and scan east, on M4 to M7, with the
+supplies on the M9 straps. Pixel i sits over the i-th eighth of the width,
+and the 128 calibration bits of map column j (records 4j to 4j+3) over the
+j-th half. The outline and pins of the LEF of m128-01 are listed below.
+
+.. include:: integration_tables_m128.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+.. include:: integration_tables_m128.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+17.2 Macros
+-----------
+
+The six macros stand upright against the north edge, in two tiles of
+three, one tile a map column. Each has a 1.08 um halo, and a 2.16 um strip
+along its pin edge holds the hold cells of its inputs. The table gives
+their places (lower left corner, um).
+
+=====================================================  =======  =======  ======  ========================
+Instance                                               x        y        Orient  Pin edge faces
+=====================================================  =======  =======  ======  ========================
+u_map_buffer.g_slot[0].g_sram[0].u_sram.u_macro        28.242   34.800   MY      channel of column 0
+u_map_buffer.g_slot[1].g_sram[0].u_sram.u_macro        62.262   34.800   R0      channel of column 0
+u_map_buffer.g_slot[2].g_sram[0].u_sram.u_macro        79.218   34.800   MY      centre gap
+u_map_buffer.g_slot[2].g_sram[1].u_sram.u_macro        148.014  34.800   R0      centre gap
+u_map_buffer.g_slot[1].g_sram[1].u_sram.u_macro        164.970  34.800   MY      channel of column 1
+u_map_buffer.g_slot[0].g_sram[1].u_sram.u_macro        198.990  34.800   R0      channel of column 1
+=====================================================  =======  =======  ======  ========================
+
+The SRAM views are typical only (section 8), so the macros' delays carry
+10% each way in the constraints, and their power is an estimate.
+
+17.3 Clocks and timing models
+-----------------------------
+
+The tables below come from the views, logs and sign-off of release 1.6's
+final layout (m128-01, sign-off rel-16, targets tg-m128-06), written by
+`make m128-model-vs-flat m128-integration-tables`.
+
+.. include:: integration_tables_m128.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+.. include:: integration_tables_m128.rst
+   :start-after: .. begin model arcs
+   :end-before: .. end model arcs
+
+.. include:: integration_tables_m128.rst
+   :start-after: .. begin unmodelled
+   :end-before: .. end unmodelled
+
+17.4 Power
+----------
+
+.. include:: integration_tables_m128.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+The table below gives release 1.6's power by class against release 1.5's,
+from `make m128-classes` (m128/analysis/release-1.6). Every figure is at TT
+over the bench's windows.
+
+.. include:: ../m128/analysis/release-1.6/tables.rst
+
+17.5 Spares
+-----------
+
+The kit is release 1.3's, in 40 clusters laid out for the outline (plan,
+section 6), and doc/spare_cells_1.6.csv lists the spares of release 1.6's
+layout. As in release 1.5, each spare clock gate takes its enable from the
+last stage of its clock's reset tree, so a fix that uses a spare flop must
+cut the gate's enable from that net and connect the fix's enable, and the
+spare flops close their scan chains. The cfg_clk clusters stand west of x =
+150 um, around the register file, which lies in the centre gap.
+
+18. Open items
 ==============
 
 * Hold inside the block meets by +4.8 ps at sign-off in releases 1.0 and

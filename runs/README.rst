@@ -917,6 +917,86 @@ in this folder, named after the run.
      - 0
      - -
      - pw-11.rst
+   * - m128-01
+     - 0794515
+     - final and views, no read buffers, release 1.6's layout
+     - +17.3
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 18,741
+     - m128-01.rst
+   * - so-m128-01
+     - 0794515
+     - sign-off of m128-01, SIGNOFF FAIL (macro power, record)
+     - +20.7
+     - 0
+     - +1.9
+     - -
+     - 0
+     - -
+     - m128-01.rst
+   * - m128-02
+     - uncommitted, on 0794515
+     - final and views, 768 read buffers
+     - +17.2
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - -
+     - m128-01.rst
+   * - m128-03
+     - uncommitted, as 28f7901
+     - final and views, 525 read buffers beyond 6 um
+     - +13.8
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - -
+     - m128-01.rst
+   * - so-m128-03
+     - 8f611f6
+     - sign-off of m128-03, SIGNOFF FAIL (power_mw, cell power, record)
+     - +18.0
+     - 0
+     - +2.0
+     - -
+     - 0
+     - -
+     - m128-01.rst
+   * - m128-04
+     - uncommitted, on 8f611f6
+     - final and views, 525 HB1xp67 read buffers
+     - +17.4
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - -
+     - m128-01.rst
+   * - m128-05
+     - 4420b6b
+     - record layout rebuilt from the committed settings, equal to m128-01
+     - +17.3
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 18,741
+     - m128-01.rst
+   * - rel-16
+     - 6398c3c
+     - release run, fresh clone, --record, SIGNOFF OPEN (macro power goal)
+     - +20.7
+     - 0
+     - +1.9
+     - -
+     - 0
+     - -
+     - m128-01.rst
 
 WNS and hold are the flow's own reports for layout runs and sign-off's
 figures (worst over both modes and corners) for sign-off runs. Area is the
@@ -959,3 +1039,10 @@ sign-off's by endpoint on pw-10 and pw-11, and so-power-05 is release 1.5's rele
 clone of 83fc136, with tg-19 its target scripts (runs/gp-01.rst,
 pw-11.rst). pw-11a to pw-11c ran flow edits that were not committed in
 that form, on top of commits 8437315 to a51b622. Area is not given for them.
+The m128 runs are the trials of release 1.6, the 256x128 derivative, each
+from the floorplan of its frozen outline, and so-m128-01 and so-m128-03
+sign-off runs on them in the working checkout; m128-02 to m128-04 ran
+read-buffer code and settings before they were committed (m128-03's as in
+28f7901), so-m128-02 was stopped, and m128-05 is the record layout, whose sums equal m128-01's.
+tg-m128-01 to tg-m128-05 are their target scripts, and rel-16 is release
+1.6's release run on a fresh clone of 6398c3c (runs/m128-01.rst).

@@ -173,7 +173,34 @@ since the copy agrees with cal_tready again one edge after reset, and the
 top's assertion on the copies fails the resets run on it (`make
 m128-mutant-ready`, now in CI).
 
-6. Not checked
+6. Record and release
+=====================
+
+m128-05 rebuilt the release layout in build/m128 from commit 4420b6b, with
+m128-01's settings and no read buffers, and its DEF, database, netlists,
+SPEF and scan chains equal m128-01's by their sums (m128/release-1.6.sha256).
+tg-m128-05 is `make check-targets-m128` on it.
+
+rel-16 is `make -j2 signoff-1.6 SIGNOFF_FLAGS=--record` on a fresh clone of
+6398c3c with an empty build folder, in 69 minutes beside CI run ci-20.
+Releases 1.0 to 1.6 matched their 36 fingerprints, so the fresh clone laid
+out release 1.6 equal to m128-01. Sign-off read every figure as so-m128-01
+and gave:
+
+::
+
+    OPEN  goals        7 of 8 items passed, 0 s
+            fail macro_power_mw: 17.836 (at most 17.7) [open: ...]
+    SIGNOFF OPEN fayette_lin_m128 (not signed off): 27 passed; open: goals;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its target scripts (tg-m128-06) passed: the clock report, Vt share, gated
+flops, utilization, reset and scan simulations, power ratios (34.7% and
+9.5%), the floorplan check, the spares' reach, the power classes, the
+full-load cell power (45.702 mW) and the leakage (0.0813 mW). runs/signoff.csv
+holds rel-16's figures.
+
+7. Not checked
 ==============
 
 The trials ran once each at eight threads. The layout noise between

@@ -94,6 +94,26 @@ fayette_lin_eco2,setup_slack_ns,0.024142
 fayette_lin_eco2,synth_cells,52881
 fayette_lin_eco2,timed_endpoints,73331
 fayette_lin_eco2,wire_length_um,369620
+fayette_lin_m128,bench_cycles,7266
+fayette_lin_m128,bench_idle_from_ns,393.441
+fayette_lin_m128,bench_idle_to_ns,4303.44
+fayette_lin_m128,bench_latency_cycles,17
+fayette_lin_m128,bench_pixels_per_cycle,8
+fayette_lin_m128,bench_steady_from_ns,756.521
+fayette_lin_m128,bench_steady_to_ns,4441.78
+fayette_lin_m128,cell_area_um2,10194.7
+fayette_lin_m128,core_area_um2,27959.3
+fayette_lin_m128,die_area_um2,29517.4
+fayette_lin_m128,excepted_endpoints,0
+fayette_lin_m128,exceptions,1
+fayette_lin_m128,hold_slack_ns,0.00189
+fayette_lin_m128,period_ns,0.625
+fayette_lin_m128,power_mw,62.827
+fayette_lin_m128,setup_slack_ns,0.020693
+fayette_lin_m128,standard_cell_power_mw,44.991
+fayette_lin_m128,synth_cells,54139
+fayette_lin_m128,timed_endpoints,73501
+fayette_lin_m128,wire_length_um,365318
 fayette_lin_power,bench_cycles,7266
 fayette_lin_power,bench_idle_from_ns,393.441
 fayette_lin_power,bench_idle_to_ns,4303.44
