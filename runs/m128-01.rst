@@ -135,6 +135,7 @@ View                  Sign-off's worst 100 (flow less        Flow's endpoints wi
                       sign-off)
 ====================  =====================================  ==============================================
 func, SS, setup       -6.5 to -1.5 ps, median -3.2           3,097: median -5.5, largest +2.2 ps (galvo_head[1])
+shift, SS, setup      -24.2 to -18.2 ps, median -18.8        18 (worst +6,372.5 ps): -20.5 to -20.1 ps
 func, FF, hold        -0.4 to +2.4 ps, median +0.7           17,826: median +0.6, largest +7.3 ps (SRAM wd_in)
 shift, FF, hold       as in func                             as in func
 ====================  =====================================  ==============================================
@@ -145,7 +146,10 @@ and that 2.2 ps). The flow reads hold at the SRAM data pins up to 7.3 ps
 above sign-off, within the 8 ps of extra hold uncertainty that the routed
 repair puts on the SRAM clock pins. Shift-mode setup was first read with
 the functional window and found no endpoint; it has about 6.4 ns to spare
-and is read with a 7 ns window on the release layout.
+and was read again with a 7 ns window on the release layout beside rel-16's
+sign-off (the same layout as m128-01), where the flow reads it about 20 ps
+below sign-off. The hold views of both modes give the same worst endpoints
+(scan inputs and SRAM data pins, which both modes time).
 
 5. Sign-off
 ===========
