@@ -881,7 +881,10 @@ the read data's reach at 625 ps at SS, hold at FF on the write buses, the
 pin edges' congestion and the input pins over the macros, the clock
 insertion to the macros, the drop under the M8 and M9 straps and the die
 area against the 62% rule. It ran no simulation, layout step or sign-off.
-The last column names the run or test that covers each case.
+A placement of the derivative had been started before the review and was
+stopped after two minutes, in global placement; the review read only its
+utilization figure, and no decision rests on it. The last column names the
+run or test that covers each case.
 
 .. list-table::
    :header-rows: 1
