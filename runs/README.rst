@@ -1045,4 +1045,6 @@ sign-off runs on them in the working checkout; m128-02 to m128-04 ran
 read-buffer code and settings before they were committed (m128-03's as in
 28f7901), so-m128-02 was stopped, and m128-05 is the record layout, whose sums equal m128-01's.
 tg-m128-01 to tg-m128-05 are their target scripts, and rel-16 is release
-1.6's release run on a fresh clone of 6398c3c (runs/m128-01.rst).
+1.6's release run on a fresh clone of 6398c3c, with tg-m128-06 its target
+scripts (runs/m128-01.rst). ci-20 (6f8ae81, beside rel-16, 51 minutes) and
+ci-21 (dcae530, alone, 47 minutes) are CI runs on fresh clones.
