@@ -88,8 +88,8 @@ SYNTH_LEFS ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # $(call tools_stamp,FILE,INPUTS,SETTINGS) rewrites FILE only if the sums differ.
 define tools_stamp
 	@mkdir -p $(dir $(1))
-	@{ md5sum $(2) && echo '$(strip $(3))'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@{ md5sum $(2) && echo '$(strip $(3))'; } > $(1).new.$$$$; \
+	  if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else mv -f $(1).new.$$$$ $(1); fi
 endef
 
 .PHONY: tools-always
