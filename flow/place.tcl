@@ -18,7 +18,15 @@ file mkdir $reports_dir
 # Global placement and scan chains
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density
+# A release that repairs an earlier layout starts from its registers and
+# clock gates, and the other cells are placed among them
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+  source $flow_dir/place_seed.tcl
+  seed_placement $::env(PLACE_SEED)
+  global_placement -timing_driven -incremental -density $place_density
+} else {
+  global_placement -timing_driven -density $place_density
+}
 
 # Spare cells of the release's kit join before the chains are stitched
 if {$spare_kit_file ne ""} {

@@ -108,6 +108,7 @@ set chains {}
 dict for {clock count} $share {
   set flops [lsort -integer -index 2 [dict get $flops_of $clock]]
   set size  [llength $flops]
+  set bands {}
   for {set band 0} {$band < $count} {incr band} {
     set first [expr {$band * $size / $count}]
     set last  [expr {($band + 1) * $size / $count - 1}]
@@ -116,20 +117,65 @@ dict for {clock count} $share {
     set lower   [lsort -integer -increasing -index 1 [lrange $members 0 [expr {$half - 1}]]]
     set upper   [lsort -integer -decreasing -index 1 [lrange $members $half end]]
     set order   [concat $upper $lower]
+    set height  0
+    foreach flop $members {
+      incr height [lindex $flop 2]
+    }
+    set design {}
+    set spares {}
+    foreach flop $order {
+      if {[string match spare_* [lindex $flop 0]]} {
+        lappend spares $flop
+      } else {
+        lappend design $flop
+      }
+    }
+    lappend bands [list [expr {double($height) / [llength $members]}] $order $design $spares]
+  }
 
+  # A band whose spares all lie west of its last design flop would end its
+  # chain far from the scan ports, so those spares join the nearest band of
+  # the clock that has a spare east of its own last design flop
+  if {$spare_flops_last && [info exists spare_chains_east] && $spare_chains_east} {
+    set east {}
+    foreach entry $bands {
+      lassign $entry height order design spares
+      set end_x [lindex [lindex $design end] 1]
+      set found 0
+      foreach spare $spares {
+        if {[lindex $spare 1] >= $end_x} {
+          set found 1
+        }
+      }
+      lappend east $found
+    }
+    for {set band 0} {$band < [llength $bands]} {incr band} {
+      if {[lindex $east $band]} {
+        continue
+      }
+      set target -1
+      for {set step 1} {$step < [llength $bands]} {incr step} {
+        foreach candidate [list [expr {$band - $step}] [expr {$band + $step}]] {
+          if {$target < 0 && $candidate >= 0 && $candidate < [llength $bands] && [lindex $east $candidate]} {
+            set target $candidate
+          }
+        }
+      }
+      if {$target < 0} {
+        continue
+      }
+      set moved [lindex $bands $band 3]
+      lset bands $band 3 {}
+      lset bands $target 3 [concat [lindex $bands $target 3] $moved]
+    }
+  }
+
+  foreach entry $bands {
+    lassign $entry height order design spares
     if {$spare_flops_last} {
       # Spares after the design flops, so that no design flop's scan input
       # comes from a spare, whose state the equivalence check cannot decide.
       # They run east, so the chain ends beside the scan ports.
-      set design {}
-      set spares {}
-      foreach flop $order {
-        if {[string match spare_* [lindex $flop 0]]} {
-          lappend spares $flop
-        } else {
-          lappend design $flop
-        }
-      }
       set order [concat $design [lsort -integer -increasing -index 1 $spares]]
     } else {
       # A spare flop never clocks in functional mode, so none may end a chain
@@ -140,11 +186,7 @@ dict for {clock count} $share {
       }
       set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     }
-    set height  0
-    foreach flop $members {
-      incr height [lindex $flop 2]
-    }
-    lappend chains [list [expr {double($height) / [llength $members]}] $clock $order]
+    lappend chains [list $height $clock $order]
   }
 }
 
