@@ -48,7 +48,7 @@ base-equiv: base-views
 
 # Releases 1.0 and 1.2 are rebuilt and checked by fingerprint first; release
 # 1.0's layout is also the start of the frozen check
-signoff-1.3: base-views base-equiv fingerprints-1.4
+signoff-1.3: base-views base-equiv fingerprints-1.3
 	@$(SIGNOFF) run $(BASE_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_base; \
 	  status=$$?; $(MAKE) check-targets-base || exit 1; exit $$status
 
@@ -73,6 +73,14 @@ check-targets-base: eco1-src
 	@$(MAKE) --no-print-directory check-targets $(BASE_TARGET_VARS) BENCH_ROOT=$(abspath $(ECO_SRC)) \
 	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625
 	@$(MAKE) --no-print-directory base-reach
+	@$(MAKE) --no-print-directory base-check-floorplan
+
+# The floorplan and scan check on the base's floorplan and placed layout,
+# held to its own start
+.PHONY: base-check-floorplan
+
+base-check-floorplan: eco1-src
+	@$(MAKE) --no-print-directory check-floorplan check-floorplan-bad $(BASE_VARS) CHECK_SETTINGS=base/start.tcl
 
 endif
 
@@ -86,7 +94,7 @@ include base/spares.mk
 
 # The base placed with its spares, their reach with its bad case, and
 # releases 1.0 and 1.2 rebuilt equal to their records
-ci-base: base-place fingerprints-1.4
+ci-base: base-place fingerprints-1.3
 	@$(MAKE) --no-print-directory base-reach-placed
 	@$(MAKE) --no-print-directory base-reach-bad SPARE_DEF=$(BASE_BUILD)/placed.def
 	@python3 scripts/check_slack.py base_place $(BASE_BUILD)/reports/place_timing.rpt tb/pending

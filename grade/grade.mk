@@ -63,12 +63,15 @@ grade-fingerprint-check: grade-final
 	@sha256sum -c grade/release-1.2.sha256 \
 	  || { echo "grade-fingerprint-check: the rebuilt release 1.2 layout differs from full-09's"; exit 1; }
 
-# Releases 1.0 to 1.4 rebuilt from this checkout equal their records
-# (release 1.4's check is in power/power.mk), then release 1.5 and 1.6
-.PHONY: fingerprints-1.4 fingerprints-1.5
-fingerprints-1.4: eco1-start-check grade-fingerprint-check base-fingerprint-check eco2-fingerprint-check
-fingerprints-1.5: fingerprints-1.4 power-fingerprint-check
-fingerprints: fingerprints-1.5 m128-fingerprint-check
+# The releases laid out by the flow, rebuilt from this checkout, equal their
+# records: releases 1.0, 1.2 and 1.3, then 1.5 and 1.6, then the repaired
+# releases. Releases 1.1 and 1.4 were made by changes of those layouts
+# (eco/eco_layout.mk, eco2/eco2_layout.mk), which are not in the build.
+.PHONY: fingerprints-1.3 fingerprints-1.5 fingerprints-1.6
+fingerprints-1.3: eco1-start-check grade-fingerprint-check base-fingerprint-check
+fingerprints-1.5: fingerprints-1.3 power-fingerprint-check
+fingerprints-1.6: fingerprints-1.5 m128-fingerprint-check
+fingerprints: fingerprints-1.6 r141-fingerprint-check r151-fingerprint-check r161-fingerprint-check
 
 # The frozen check compares the slot with release 1.0's rebuilt layout
 signoff-1.2: grade-views grade-equiv eco1-start-check
@@ -78,6 +81,14 @@ signoff-1.2: grade-views grade-equiv eco1-start-check
 check-targets-1g6: eco1-src
 	@$(MAKE) --no-print-directory check-targets $(GRADE_TARGET_VARS) BENCH_ROOT=$(abspath $(ECO_SRC)) \
 	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625
+	@$(MAKE) --no-print-directory grade-check-floorplan
+
+# The floorplan and scan check on the grade's floorplan and placed layout,
+# held to its own start
+.PHONY: grade-check-floorplan
+
+grade-check-floorplan: eco1-src
+	@$(MAKE) --no-print-directory check-floorplan check-floorplan-bad $(GRADE_VARS) CHECK_SETTINGS=grade/start.tcl
 
 # ----------------------------------------------------------------------------
 # Integration datasheet tables of the grade

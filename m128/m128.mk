@@ -75,8 +75,8 @@ M128_CFG := signoff/fayette_lin_m128.toml
 
 .PHONY: signoff-1.6 check-targets-m128
 
-# Releases 1.0 to 1.5 are rebuilt and checked by fingerprint first
-signoff-1.6: m128-synth m128-views fingerprints
+# Releases 1.0, 1.2, 1.3 and 1.5 are rebuilt and checked by fingerprint first
+signoff-1.6: m128-synth m128-views fingerprints-1.6
 	@$(SIGNOFF) run $(M128_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_m128; \
 	  status=$$?; $(MAKE) check-targets-m128 || exit 1; exit $$status
 

@@ -34,18 +34,6 @@ $(POWER_SRC)/patched: $(POWER_STAMPS)/src.md5 $(ECO2_SRC)/patched
 power-src: $(POWER_SRC)/patched
 
 # ----------------------------------------------------------------------------
-# Release 1.4's database, checked against its record
-# ----------------------------------------------------------------------------
-
-.PHONY: eco2-fingerprint-check
-
-# The sums are those of release 1.4's record and release runs (full-15,
-# full-16); its final layout is also the start of release 1.5's frozen check
-eco2-fingerprint-check: eco2-synth eco2-layout
-	@sha256sum -c power/release-1.4.sha256 \
-	  || { echo "eco2-fingerprint-check: the rebuilt release 1.4 layout differs from full-15's"; exit 1; }
-
-# ----------------------------------------------------------------------------
 # Release 1.5's database, checked against its record
 # ----------------------------------------------------------------------------
 
@@ -85,8 +73,9 @@ POWER_CFG := signoff/fayette_lin_power.toml
 
 .PHONY: signoff-1.5 check-targets-power power-classes-1.5
 
-# Releases 1.0 to 1.4 are rebuilt and checked by fingerprint first; release
-# 1.4's layout is also the start of the frozen check
+# Releases 1.0, 1.2 and 1.3 are rebuilt and checked by fingerprint first;
+# release 1.3's layout, whose pins release 1.4 kept, is the start of the
+# frozen check
 signoff-1.5: power-synth power-views fingerprints-1.5
 	@$(SIGNOFF) run $(POWER_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_power; \
 	  status=$$?; $(MAKE) check-targets-power || exit 1; exit $$status
@@ -102,6 +91,14 @@ check-targets-power: power-src
 	@$(MAKE) --no-print-directory power-reach
 	@$(MAKE) --no-print-directory power-classes-1.5
 	@$(MAKE) --no-print-directory power-leakage
+	@$(MAKE) --no-print-directory power-check-floorplan
+
+# The floorplan and scan check on release 1.5's floorplan and placed layout,
+# held to its own start
+.PHONY: power-check-floorplan
+
+power-check-floorplan: power-src
+	@$(MAKE) --no-print-directory check-floorplan check-floorplan-bad $(POWER_VARS) CHECK_SETTINGS=power/start.tcl
 
 # Sign-off's leakage figure holds the SRAMs' own 1.547 mW, so the goal on
 # the standard cells is held here, from the classes at TT
@@ -214,12 +211,12 @@ power-reach:
 	@python3 base/spares.py reach --def $(POWER_SPARE_DEF) $(SPARE_ARGS) --reset-enables $(POWER_RESET_ENABLES) \
 	  --out $(POWER_BUILD)/reports/spare_reach.rpt
 
-# Release 1.4's layout, whose spare gates are tied high, must fail the
-# check of the reset enables
+# Release 1.3's layout, whose spare gates are tied high as in release 1.4,
+# must fail the check of the reset enables
 power-reach-bad:
-	$(call need,$(ECO2_FINAL).def $(BASE_KIT))
+	$(call need,$(BASE_FINAL).def $(BASE_KIT))
 	@mkdir -p $(POWER_BUILD)/cases
-	@python3 base/spares.py reach --def $(ECO2_FINAL).def $(SPARE_ARGS) --reset-enables $(POWER_RESET_ENABLES) \
+	@python3 base/spares.py reach --def $(BASE_FINAL).def $(SPARE_ARGS) --reset-enables $(POWER_RESET_ENABLES) \
 	  --out $(POWER_BUILD)/cases/spare_reach_tied_high.rpt > /dev/null; \
 	  if [ $$? -eq 0 ]; then echo "$@: the check passed gates tied high"; exit 1; fi
 	@grep -q "not a reset stage's QN" $(POWER_BUILD)/cases/spare_reach_tied_high.rpt \
@@ -231,24 +228,10 @@ power-spare-list:
 	@python3 base/spares.py list --def $(POWER_FINAL).def $(SPARE_ARGS) --reset-enables $(POWER_RESET_ENABLES) \
 	  --out doc/spare_cells_1.5.csv
 
-# ----------------------------------------------------------------------------
-# Power by class of release 1.4's final layout
-# ----------------------------------------------------------------------------
-
-# The dumps are those of release 1.4's own power run (check-targets-eco2);
-# the tables are committed in power/analysis/release-1.4
+# Release 1.4's tables (power/analysis/release-1.4), made by power-analysis-1.4
 POWER_ANALYSIS_14 := power/analysis/release-1.4
 POWER_TABLES      := power_classes.csv flops_by_unit.csv leakage_vt.csv sram_accesses.csv class_counts.csv \
                      free_running_flops.txt
-
-.PHONY: power-analysis-1.4
-
-power-analysis-1.4:
-	@$(MAKE) --no-print-directory power-classes $(ECO2_TARGET_VARS) POWER_CLASSES_OUT=$(ECO2_BUILD)/targets/power_classes
-	@mkdir -p $(POWER_ANALYSIS_14)
-	@cp $(addprefix $(ECO2_BUILD)/targets/power_classes/,$(POWER_TABLES)) $(POWER_ANALYSIS_14)/
-	@python3 power/class_table.py 1.4=$(POWER_ANALYSIS_14) > $(POWER_ANALYSIS_14)/tables.rst
-	@echo "power-analysis-1.4: tables in $(POWER_ANALYSIS_14)"
 
 endif
 

@@ -73,10 +73,11 @@ reason = "registers are 32-bit words at aligned addresses, so the byte offset is
 # Slot of release 1.4
 # ----------------------------------------------------------------------------
 
-# Release 1.5 is a new layout, so only the slot is kept: release 1.4's final
-# layout, rebuilt by make and checked against its record
+# Release 1.5 is a new layout, so only the slot is kept. Release 1.4 was
+# made from release 1.3's layout in metal alone, so release 1.3's final
+# layout, rebuilt by make and checked against its record, holds its pins.
 [frozen]
-start  = "build/eco2/final/fayette_lin.def"
+start  = "build/fayette_lin_base/final/fayette_lin.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.5 drops into the slot of releases 1.0 to 1.4, with the same outline and pins"
 
