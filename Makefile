@@ -30,17 +30,19 @@ all: place
 # A stamp holds the sums of a stage's inputs and the settings it runs with.
 # It is rewritten only when that content changes, so a fresh checkout with
 # new file dates redoes nothing that a build already holds.
+# Each sub-make writes its own temporary file, so two that check one stamp at
+# once under make -j cannot meet in it.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(2))'; md5sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@{ echo '$(strip $(2))'; md5sum $(1); } > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 # Runs one stage script in the place-and-route tool, its log kept apart
 define run_stage
 	@mkdir -p $(LOGS)
 	@echo "$(2): log in $(LOGS)/$(2).log"
-	@RESULTS=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_SETTINGS="$(RELEASE_SETTINGS)" FINAL_FROM=$(FINAL_FROM) \
+	@RESULTS=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_SETTINGS="$(RELEASE_SETTINGS)" FINAL_FROM=$(FINAL_FROM) PLACE_SEED=$(PLACE_SEED) \
 	  $(PNR) -exit -no_splash $(1) > $(LOGS)/$(2).log 2>&1 \
 	  || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 endef
@@ -63,8 +65,11 @@ FLOW_COMMON      := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl $(RELEASE
 FLOORPLAN_EXTRA  ?=
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOORPLAN_EXTRA)
 PDN_INPUTS       := $(BUILD)/floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/pdn.tcl
+# PLACE_SEED: a placed DEF of an earlier layout whose registers the
+# placement starts from (flow/place_seed.tcl)
+PLACE_SEED       ?=
 PLACE_INPUTS     := $(BUILD)/pdn.odb $(SDC_FILES) $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl \
-                    $(FLOW_DIR)/stage_common.tcl $(FLOW_DIR)/spares.tcl
+                    $(FLOW_DIR)/stage_common.tcl $(FLOW_DIR)/spares.tcl $(if $(PLACE_SEED),$(FLOW_DIR)/place_seed.tcl $(PLACE_SEED))
 
 $(SDC):
 	@echo "no constraints at $(SDC)"; exit 1
@@ -259,9 +264,12 @@ picture:
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 
+# CHECK_SETTINGS: a release's starting utilization, read by the check alone
+CHECK_SETTINGS ?=
+
 define run_check
 	@mkdir -p $(LOGS)
-	@RESULTS=$(BUILD) CHECK_STAGE=$(1) CHECK_DEF=$(2) CHECK_CHAINS=$(BUILD)/scan_chains.txt FLOW_SETTINGS="$(RELEASE_SETTINGS)" \
+	@RESULTS=$(BUILD) CHECK_STAGE=$(1) CHECK_DEF=$(2) CHECK_CHAINS=$(BUILD)/scan_chains.txt FLOW_SETTINGS="$(RELEASE_SETTINGS) $(CHECK_SETTINGS)" \
 	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(3) | grep -v "^\[\|^read "; \
 	  exit $${PIPESTATUS[0]}
 endef
@@ -276,7 +284,7 @@ check-floorplan-bad: SHELL := /bin/bash
 check-floorplan-bad: $(BUILD)/placed.def $(BUILD)/scan_chains.txt
 	@mkdir -p $(TESTS) $(LOGS)
 	@python3 tests/cases/pin_side/make_case.py $(BUILD)/placed.def $(TESTS)/pin_side.def
-	@if RESULTS=$(BUILD) CHECK_STAGE=placed CHECK_DEF=$(TESTS)/pin_side.def FLOW_SETTINGS="$(RELEASE_SETTINGS)" \
+	@if RESULTS=$(BUILD) CHECK_STAGE=placed CHECK_DEF=$(TESTS)/pin_side.def FLOW_SETTINGS="$(RELEASE_SETTINGS) $(CHECK_SETTINGS)" \
 	    CHECK_CHAINS=$(BUILD)/scan_chains.txt \
 	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(LOGS)/check_pin_side.log 2>&1; then \
 	  echo "check-floorplan-bad: the check passed a pin on the wrong edge"; exit 1; \
@@ -294,13 +302,33 @@ SIGNOFF       ?= signoff
 SIGNOFF_CFG   := signoff/fayette_lin.toml
 SIGNOFF_JOBS  ?= 8
 CI_OUT        := build/ci
-CI_FUNCTION   ?= lock,design,bench
+CI_FUNCTION   ?= lock,design,bench,coverage,mutants
+MAIN_CFG      := signoff/fayette_lin_141.toml
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-layout ci-slack check-slack-bad
+.PHONY: ci ci-sources ci-parts ci-model ci-function ci-flow ci-layout ci-floorplan ci-placed-151 ci-placed-161
+.PHONY: ci-slack check-slack-bad
 
-ci: ci-model ci-function bench-random-init ci-flow ci-early ci-layout check-floorplan check-floorplan-bad ci-slack check-slack-bad \
-    ci-eco1 ci-grade ci-base ci-eco2 ci-power ci-m128-function
+# CI holds the main line, release 1.4.1: its function with coverage and
+# mutants, its full layout with the equivalence proof, the early, layout,
+# floorplan and slack checks, and the placed layouts of releases 1.5.1 and
+# 1.6.1 under the early and floorplan checks; then the function of every
+# release's patched sources. The patched copies are made first, one at a
+# time, so that the parts can run side by side.
+CI_JOBS ?= 4
+
+ci:
+	@$(MAKE) --no-print-directory ci-sources
+	@$(MAKE) --no-print-directory -j$(CI_JOBS) ci-parts
 	@echo "ci: passed"
+
+ci-sources:
+	@$(MAKE) --no-print-directory r141-src
+	@$(MAKE) --no-print-directory r151-src
+	@$(MAKE) --no-print-directory r161-src
+	@$(MAKE) --no-print-directory $(CELL_MODELS)
+
+ci-parts: ci-model ci-function bench-random-init ci-flow ci-layout ci-slack ci-floorplan ci-placed-151 ci-placed-161 \
+          check-slack-bad ci-eco1 ci-eco2 ci-power ci-m128-function ci-repair-function
 
 # The committed cases must be exactly what the generator writes
 ci-model:
@@ -313,13 +341,12 @@ ci-model:
 	done
 	@echo "ci-model: committed cases equal the generator's"
 
-# Coverage and mutants run on release 1.1's RTL (ci-eco1-function), which
-# holds release 1.0's unchanged; release 1.0's own run in make signoff-1.0
+# The main line's function, its coverage and its mutants
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CFG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
+	$(SIGNOFF) run $(MAIN_CFG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 
-# Every bench run of design.json from random register states, one start for
-# each seed, four runs at a time on one thread each
+# Every bench run of the main line from random register states, one start
+# for each seed, four runs at a time on one thread each
 BENCH_SEEDS      ?= 1 2
 BENCH_JOBS       ?= 4
 BENCH_RANDOM_OUT ?= $(CI_OUT)/bench_random_init
@@ -332,45 +359,51 @@ bench-random-init:
 	@$(MAKE) --no-print-directory $(CELL_MODELS)
 	@SIM="$(SIM)" SIM_RTL_FLAGS="$(SIM_RTL_FLAGS)" SIM_RANDOM_INIT="$(call SIM_RANDOM_INIT,@SEED@,$(TOP))" \
 	  SIM_LIBRARY_FLAG="$(SIM_LIBRARY_FLAG)" SIM_TOP_FLAG="$(SIM_TOP_FLAG)" CELL_MODELS=$(CELL_MODELS) \
-	  BENCH_MODELS=tb/fakeram_256x64.sv BENCH_SEEDS="$(BENCH_SEEDS)" BENCH_JOBS=$(BENCH_JOBS) DESIGN_JSON=$(DESIGN_JSON) \
+	  BENCH_MODELS=tb/fakeram_256x64.sv BENCH_SEEDS="$(BENCH_SEEDS)" BENCH_JOBS=$(BENCH_JOBS) DESIGN_JSON=repair/design_1.4.1.json \
 	  scripts/bench_random_init.sh $(BENCH_RANDOM_OUT)
 
-# make signoff is the newest release's whole sign-off, release 1.4 (error
-# responses in metal, eco2/eco2.mk); signoff-1.3 is the ECO-ready base's
-# (base/base.mk) and signoff-1.2 the 1.6 GHz grade's (grade/grade.mk). Release 1.1's: release 1.0's layout is rebuilt and
-# changed by the ECO, then the command's every check runs on the ECO's
-# configuration, then the project's own target scripts on that layout.
-.PHONY: signoff signoff-1.1 signoff-1.0
+# make signoff is the main line's whole sign-off, release 1.4.1 (repair/);
+# signoff-1.5.1 and signoff-1.6.1 are the repaired releases 1.5 and 1.6.
+# signoff-1.0, -1.2, -1.3, -1.5 and -1.6 sign off the frozen releases again.
+.PHONY: signoff signoff-1.0
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-1.4
-
-signoff-1.1: eco1
-	@$(SIGNOFF) run $(ECO_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_eco1; \
-	  status=$$?; $(MAKE) check-targets-eco1 || exit 1; exit $$status
+signoff: signoff-1.4.1
 
 # Release 1.0's own sign-off, on its rebuilt layout
 signoff-1.0: final views
 	@$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin; \
 	  status=$$?; $(MAKE) check-targets || exit 1; exit $$status
 
-# The flow runs to the routed, filled layout, whose netlist is proved equal
-# to the RTL
-ci-flow: final
-	$(MAKE) equiv EQUIV_NETLIST=$(FINAL).v
+# The main line runs to the routed, filled layout, whose netlist is proved
+# equal to the RTL
+ci-flow:
+	@$(MAKE) --no-print-directory r141-final
+	@$(MAKE) --no-print-directory r141-equiv
 
 # Placement, macros, supplies and routing of the final layout, router
 # markers included
-ci-layout: final
-	$(SIGNOFF) run $(SIGNOFF_CFG) --only placement,macros,grid,routing -j $(SIGNOFF_JOBS) --out $(CI_OUT)/layout
+ci-layout: ci-flow
+	$(SIGNOFF) run $(MAIN_CFG) --only placement,macros,grid,routing -j $(SIGNOFF_JOBS) --out $(CI_OUT)/layout
 
-ci-early: place
-	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(BUILD)/placed.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early
+# The floorplan check and the early checks on each repaired release's
+# placed layout; releases 1.5.1 and 1.6.1 are placed only
+ci-floorplan: ci-flow
+	@$(MAKE) --no-print-directory r141-check-floorplan r141-check-floorplan-bad
+	$(SIGNOFF) run $(MAIN_CFG) --early build/r141/placed.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early
+
+ci-placed-151:
+	@$(MAKE) --no-print-directory r151-check-floorplan r151-check-floorplan-bad
+	$(SIGNOFF) run signoff/fayette_lin_151.toml --early build/r151/placed.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_151
+
+ci-placed-161:
+	@$(MAKE) --no-print-directory r161-check-floorplan r161-check-floorplan-bad
+	$(SIGNOFF) run signoff/fayette_lin_161.toml --early build/r161/placed.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_161
 
 # Hold may still miss after detailed routing: the eco stage repairs it
-ci-slack: final
-	@python3 scripts/check_slack.py place $(BUILD)/reports/place_timing.rpt tb/pending
-	@python3 scripts/check_slack.py final $(BUILD)/reports/final_timing.rpt tb/pending
+ci-slack: ci-flow
+	@python3 scripts/check_slack.py place build/r141/reports/place_timing.rpt tb/pending
+	@python3 scripts/check_slack.py final build/r141/reports/final_timing.rpt tb/pending
 
 # The slack check must fail on a report with a negative setup slack
 check-slack-bad:
@@ -479,6 +512,35 @@ clock-report:
 clock-report-corner:
 	$(call run_target,scripts/clock_report.tcl,$(call clock_vars,$(LAYOUT_DB),$(CORNER),$(LAYOUT_SPEF)),$(TARGET_LOGS)/clock_report_$(CORNER).log)
 
+# The window of offset between the two clock pins that the worst setup and
+# hold slacks of the paths between the clocks leave, one corner a run
+.PHONY: clock-offset clock-offset-corner clock-offset-bad
+
+clock-offset:
+	$(call need,$(LAYOUT_DB) $(LAYOUT_SPEF))
+	@status=0; for corner in ss ff; do \
+	  $(MAKE) --no-print-directory clock-offset-corner CORNER=$$corner || status=1; \
+	done; exit $$status
+
+OFFSET_SDC ?= $(SDC)
+
+clock-offset-corner:
+	$(call run_target,scripts/clock_offset.tcl,OFFSET_DB=$(LAYOUT_DB) OFFSET_CORNER=$(CORNER) OFFSET_SDC=$(OFFSET_SDC) \
+	  OFFSET_SPEF=$(LAYOUT_SPEF),$(TARGET_LOGS)/clock_offset_$(CORNER).log)
+
+# The same layout with cfg_clk 300 ps late at its source must leave no window
+clock-offset-bad:
+	$(call need,$(LAYOUT_DB) $(LAYOUT_SPEF))
+	@mkdir -p $(TARGET_CASES)/cfg_late
+	@for file in $(SDC_FILES); do cp $$file $(TARGET_CASES)/cfg_late/; done
+	@echo 'set_clock_latency -source 300 [get_clocks cfg_clk]' >> $(TARGET_CASES)/cfg_late/$(notdir $(SDC))
+	@if $(MAKE) --no-print-directory clock-offset-corner CORNER=ss OFFSET_SDC=$(TARGET_CASES)/cfg_late/$(notdir $(SDC)) \
+	    > $(TARGET_LOGS)/clock_offset_bad.log 2>&1; then \
+	  echo "$@: a window was found with cfg_clk 300 ps late"; exit 1; fi
+	@grep -q "^FAIL  offset ss: no window" $(TARGET_LOGS)/clock_offset_bad.log \
+	  || { echo "$@: the run failed, but not on the window"; tail -n 3 $(TARGET_LOGS)/clock_offset_bad.log; exit 1; }
+	@echo "$@: cfg_clk 300 ps late was caught"
+
 # The same layout with its clock trees taken out
 clock-report-bad:
 	@test -n "$(LAYOUT_DB)" || { echo "clock-report-bad: no layout database in $(BUILD)"; exit 1; }
@@ -551,7 +613,7 @@ utilization:
 	  grep "^utilization [a-z]\|^   \|FAIL" $(TARGET_LOGS)/utilization_$$stage.log; \
 	done; \
 	[ -n "$$stages" ] || { echo "utilization: FAIL, no stage database in $(BUILD)"; exit 1; }; \
-	[ $$status -eq 0 ] || exit 1; echo "utilization: PASS, reported for$$stages"
+	[ $$status -eq 0 ] || exit 1; echo "utilization: reported for$$stages, with no bound (check-floorplan holds the start)"
 
 # A placed DEF cut off halfway
 utilization-bad:
@@ -679,5 +741,6 @@ include base/base.mk
 include eco2/eco2.mk
 include power/power.mk
 include m128/m128.mk
+include repair/repair.mk
 
 FORCE:

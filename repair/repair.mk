@@ -1,0 +1,198 @@
+# ============================================================================
+# repair.mk    releases 1.4.1, 1.5.1 and 1.6.1, the row release repaired
+# ============================================================================
+
+REPAIR_RTL       := repair/rtl.patch
+REPAIR_RTL_POWER := repair/rtl_power.patch
+REPAIR_CHECKS    := repair/model.patch repair/tb.patch
+REPAIR_RELEASES  := r141 r151 r161
+
+# Each repaired release is its frozen release's patched copy, patched again.
+# Releases 1.5 and 1.6 share release 1.5's clock-gated row controller, so
+# they take the second RTL patch. Their layouts start from the registers of
+# their frozen release's placement (the SEED step builds it), since those
+# layouts close port paths that a placement from scratch can miss.
+r141_BUILD    := build/r141
+r141_NAME     := 1.4.1
+r141_FROM     := $(ECO2_SRC)
+r141_PATCHES  := $(REPAIR_RTL) $(REPAIR_CHECKS)
+r141_UPSTREAM := $(ECO_PATCHES) $(ECO2_PATCHES)
+
+r151_BUILD    := build/r151
+r151_NAME     := 1.5.1
+r151_FROM     := $(POWER_SRC)
+r151_PATCHES  := $(REPAIR_RTL_POWER) $(REPAIR_CHECKS)
+r151_UPSTREAM := $(ECO_PATCHES) $(ECO2_PATCHES) $(POWER_PATCHES)
+r151_SEED     := power-place
+
+r161_BUILD    := build/r161
+r161_NAME     := 1.6.1
+r161_FROM     := $(M128_SRC)
+r161_PATCHES  := $(REPAIR_RTL_POWER) $(REPAIR_CHECKS)
+r161_UPSTREAM := $(ECO_PATCHES) $(ECO2_PATCHES) $(POWER_PATCHES) $(M128_PATCHES)
+r161_SEED     := m128-place
+
+# ----------------------------------------------------------------------------
+# Settings of each layout: the frozen release's, and the start figure that
+# the floorplan check holds
+# ----------------------------------------------------------------------------
+
+r141_THREADS ?= 5
+r151_THREADS ?= 5
+r161_THREADS ?= 5
+
+r141_VARS = BUILD=$(r141_BUILD) DESIGN_JSON=repair/design_1.4.1.json FUNC_SDC=$(BASE_SDC) \
+            RELEASE_SETTINGS="$(BASE_SETTINGS) repair/start_1.4.1.tcl" RELEASE_FILES=$(BASE_KIT) \
+            FLOORPLAN_EXTRA=grade/slot_pins.tcl \
+            SYNTH_FIGURES="$(GRADE_SYNTH_FIGURES)" SYNTH_EXTRA_DONT_USE="$(GRADE_SYNTH_DONT_USE)" \
+            PNR_THREADS=$(r141_THREADS)
+
+r151_VARS = BUILD=$(r151_BUILD) DESIGN_JSON=repair/design_1.5.1.json FUNC_SDC=$(BASE_SDC) \
+            RELEASE_SETTINGS="$(POWER_SETTINGS) repair/settings_1.5.1.tcl" RELEASE_FILES=$(BASE_KIT) \
+            FLOORPLAN_EXTRA=grade/slot_pins.tcl \
+            SYNTH_FIGURES="$(GRADE_SYNTH_FIGURES)" SYNTH_EXTRA_DONT_USE="$(GRADE_SYNTH_DONT_USE)" \
+            PNR_THREADS=$(r151_THREADS) RECOVER=1 PLACE_SEED=$(POWER_BUILD)/placed.def
+
+r161_VARS = BUILD=$(r161_BUILD) DESIGN_JSON=repair/design_1.6.1.json FUNC_SDC=$(BASE_SDC) \
+            RELEASE_SETTINGS="$(M128_SETTINGS)" RELEASE_FILES=$(M128_KIT) \
+            SYNTH_FIGURES="$(GRADE_SYNTH_FIGURES)" SYNTH_EXTRA_DONT_USE="$(GRADE_SYNTH_DONT_USE)" \
+            PNR_THREADS=$(r161_THREADS) RECOVER=1 SRAM_MASTER=$(M128_MACRO) SRAM_MODEL=$(M128_MODEL) \
+            PLACE_SEED=$(M128_BUILD)/placed.def
+
+REPAIR_STEPS := synth floorplan place cts grt route eco recover final views picture check-floorplan check-floorplan-bad
+
+# ----------------------------------------------------------------------------
+# Patched sources and the steps of the one flow
+# ----------------------------------------------------------------------------
+
+define repair_release
+
+.PHONY: $(1)-src $(addprefix $(1)-,$(REPAIR_STEPS))
+
+# A sub-make in the release's folder takes release 1.0's rules alone
+ifneq ($$(abspath $$(BUILD)),$$(abspath $$($(1)_BUILD)))
+
+$$($(1)_BUILD)/stamps/src.md5: $$(ECO_SOURCES) $$($(1)_UPSTREAM) $$($(1)_PATCHES) FORCE
+	$$(call stamp,$$(ECO_SOURCES) $$($(1)_UPSTREAM) $$($(1)_PATCHES))
+
+$$($(1)_BUILD)/src/patched: $$($(1)_BUILD)/stamps/src.md5 $$($(1)_FROM)/patched
+	@rm -rf $$($(1)_BUILD)/src && mkdir -p $$($(1)_BUILD)/src
+	@cp -r $$(addprefix $$($(1)_FROM)/,$$(ECO_COPIED)) $$($(1)_BUILD)/src/
+	@for patch in $$($(1)_PATCHES); do \
+	  patch -s -p1 -d $$($(1)_BUILD)/src < $$$$patch || { echo "$(1)-src: $$$$patch does not apply"; exit 1; }; \
+	done
+	@rm -rf $$($(1)_BUILD)/src/tests/cases
+	@python3 $$($(1)_BUILD)/src/model/gen_cases.py --out $$($(1)_BUILD)/src/tests/cases \
+	  > $$($(1)_BUILD)/src/gen_cases.log 2>&1 || { tail -n 20 $$($(1)_BUILD)/src/gen_cases.log; exit 1; }
+	@touch $$@
+	@echo "$(1)-src: release $$($(1)_NAME) sources in $$($(1)_BUILD)/src"
+
+$(1)-src: $$($(1)_BUILD)/src/patched
+
+$(addprefix $(1)-,$(REPAIR_STEPS)): $(1)-src $$($(1)_SEED)
+	@$$(MAKE) --no-print-directory $$(patsubst $(1)-%,%,$$@) $$($(1)_VARS)
+
+endif
+
+endef
+
+$(foreach release,$(REPAIR_RELEASES),$(eval $(call repair_release,$(release))))
+
+# ----------------------------------------------------------------------------
+# Each repaired layout, checked against its record
+# ----------------------------------------------------------------------------
+
+.PHONY: $(addsuffix -fingerprint-check,$(REPAIR_RELEASES)) $(addsuffix -equiv,$(REPAIR_RELEASES))
+
+# The sums are those of each release's record layout (runs/rp-01.rst)
+$(addsuffix -fingerprint-check,$(REPAIR_RELEASES)): %-fingerprint-check: %-synth %-final
+	@sha256sum -c repair/release-$($*_NAME).sha256 \
+	  || { echo "$@: the rebuilt release $($*_NAME) layout differs from its record"; exit 1; }
+
+# The final netlist proved equal to the RTL by the project's own check. It
+# follows the views, so that two sub-makes never build in one folder at once.
+$(addsuffix -equiv,$(REPAIR_RELEASES)): %-equiv: %-views
+	@$(MAKE) --no-print-directory equiv $($*_VARS) EQUIV_NETLIST=$($*_BUILD)/final/$(TOP).v
+
+# ----------------------------------------------------------------------------
+# Sign-off and target scripts
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff-1.4.1 signoff-1.5.1 signoff-1.6.1 check-targets-r141 check-targets-r151 check-targets-r161
+
+# The frozen check of each compares the slot with its frozen release's
+# layout, rebuilt and checked by fingerprint first (release 1.3's layout
+# holds release 1.4's pins)
+signoff-1.4.1: r141-fingerprint-check r141-views base-fingerprint-check
+	@$(SIGNOFF) run signoff/fayette_lin_141.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_141; \
+	  status=$$?; $(MAKE) check-targets-r141 || exit 1; exit $$status
+
+signoff-1.5.1: r151-fingerprint-check r151-views power-fingerprint-check
+	@$(SIGNOFF) run signoff/fayette_lin_151.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_151; \
+	  status=$$?; $(MAKE) check-targets-r151 || exit 1; exit $$status
+
+signoff-1.6.1: r161-fingerprint-check r161-views m128-fingerprint-check
+	@$(SIGNOFF) run signoff/fayette_lin_161.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_161; \
+	  status=$$?; $(MAKE) check-targets-r161 || exit 1; exit $$status
+
+r141_TARGET_VARS = BUILD=$(r141_BUILD) NETLIST=$(r141_BUILD)/final/$(TOP).v SDC=$(BASE_SDC) FUNC_SDC=$(BASE_SDC) \
+                   TARGETS=$(r141_BUILD)/targets RELEASE_SETTINGS="$(BASE_SETTINGS) repair/start_1.4.1.tcl"
+r151_TARGET_VARS = BUILD=$(r151_BUILD) NETLIST=$(r151_BUILD)/final/$(TOP).v SDC=$(BASE_SDC) FUNC_SDC=$(BASE_SDC) \
+                   TARGETS=$(r151_BUILD)/targets RELEASE_SETTINGS="$(POWER_SETTINGS) repair/settings_1.5.1.tcl"
+r161_TARGET_VARS = BUILD=$(r161_BUILD) NETLIST=$(r161_BUILD)/final/$(TOP).v SDC=$(BASE_SDC) FUNC_SDC=$(BASE_SDC) \
+                   TARGETS=$(r161_BUILD)/targets SRAM_MASTER=$(M128_MACRO) SRAM_MODEL=$(abspath $(M128_MODEL)) \
+                   RELEASE_SETTINGS="$(M128_SETTINGS)"
+
+# Release 1.4's targets at 1.6 GHz, the spares' reach and the floorplan check
+check-targets-r141: r141-src
+	@$(MAKE) --no-print-directory check-targets $(r141_TARGET_VARS) BENCH_ROOT=$(abspath $(r141_BUILD)/src) \
+	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625
+	@$(MAKE) --no-print-directory base-reach SPARE_DEF=$(r141_BUILD)/final/$(TOP).def BASE_BUILD=$(r141_BUILD)
+	@$(MAKE) --no-print-directory r141-check-floorplan
+
+# Release 1.5's targets: as above, the spares' reach with the gates' enables,
+# the standard-cell leakage at TT and the full-load cell power
+check-targets-r151: r151-src
+	@$(MAKE) --no-print-directory check-targets $(r151_TARGET_VARS) BENCH_ROOT=$(abspath $(r151_BUILD)/src) \
+	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625 POWER_IDLE_LIMIT=0.10
+	@$(MAKE) --no-print-directory power-reach POWER_SPARE_DEF=$(r151_BUILD)/final/$(TOP).def POWER_BUILD=$(r151_BUILD)
+	@$(MAKE) --no-print-directory power-classes $(r151_TARGET_VARS) POWER_CLASSES_OUT=$(r151_BUILD)/targets/power_classes
+	@python3 power/check_leakage.py $(r151_BUILD)/targets/power_classes/leakage_vt.csv $(POWER_LEAKAGE_MAX)
+	@python3 m128/check_cell_power.py $(r151_BUILD)/targets/power_classes/power_classes.csv $(M128_CELL_POWER_MAX)
+	@$(MAKE) --no-print-directory r151-check-floorplan
+
+# Release 1.6's targets
+check-targets-r161: r161-src
+	@$(MAKE) --no-print-directory check-targets $(r161_TARGET_VARS) BENCH_ROOT=$(abspath $(r161_BUILD)/src) \
+	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625 POWER_IDLE_LIMIT=0.10
+	@$(MAKE) --no-print-directory m128-reach M128_SPARE_DEF=$(r161_BUILD)/final/$(TOP).def M128_BUILD=$(r161_BUILD)
+	@$(MAKE) --no-print-directory power-classes $(r161_TARGET_VARS) POWER_CLASSES_OUT=$(r161_BUILD)/targets/power_classes
+	@python3 power/check_leakage.py $(r161_BUILD)/targets/power_classes/leakage_vt.csv $(M128_LEAKAGE_MAX)
+	@python3 m128/check_cell_power.py $(r161_BUILD)/targets/power_classes/power_classes.csv $(M128_CELL_POWER_MAX)
+	@$(MAKE) --no-print-directory r161-check-floorplan
+
+include repair/function.mk
+
+# ----------------------------------------------------------------------------
+# Pictures of the repaired layouts
+# ----------------------------------------------------------------------------
+
+.PHONY: $(addsuffix -rows-picture,$(REPAIR_RELEASES)) repair-docs
+
+r141_MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+r151_MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+r161_MACRO_LEF := $(PLATFORM_DIR)/lef/$(M128_MACRO).lef
+
+# The macros, the lanes in colour, the row controller's cells in black and
+# the clock gates in purple, drawn from the final DEF
+$(addsuffix -rows-picture,$(REPAIR_RELEASES)): %-rows-picture:
+	$(call need,$($*_BUILD)/final/$(TOP).def)
+	@$(PYTHON_EXE) repair/picture.py --def $($*_BUILD)/final/$(TOP).def \
+	  --lef $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $($*_MACRO_LEF) \
+	  --out $($*_BUILD)/final/$(TOP)_rows.png
+
+repair-docs: $(addsuffix -rows-picture,$(REPAIR_RELEASES))
+	@for release in $(REPAIR_RELEASES); do \
+	  cp build/$$release/final/$(TOP)_rows.png doc/images/fayette_lin_$${release#r}.png; \
+	done
+	@echo "repair-docs: doc/images/fayette_lin_141.png, _151.png, _161.png"
