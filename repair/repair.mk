@@ -196,3 +196,12 @@ repair-docs: $(addsuffix -rows-picture,$(REPAIR_RELEASES))
 	  cp build/$$release/final/$(TOP)_rows.png doc/images/fayette_lin_$${release#r}.png; \
 	done
 	@echo "repair-docs: doc/images/fayette_lin_141.png, _151.png, _161.png"
+
+# ----------------------------------------------------------------------------
+# Offset window between the clock pins (integration datasheet, section 3)
+# ----------------------------------------------------------------------------
+
+.PHONY: $(addsuffix -clock-offset,$(REPAIR_RELEASES))
+
+$(addsuffix -clock-offset,$(REPAIR_RELEASES)): %-clock-offset:
+	@$(MAKE) --no-print-directory clock-offset clock-offset-bad $($*_TARGET_VARS) TARGET_THREADS=4
