@@ -164,8 +164,26 @@ dict for {clock count} $share {
       if {$target < 0} {
         continue
       }
-      set moved [lindex $bands $band 3]
+      # The band takes as many design flops of the target, those nearest its
+      # height, so that the chains stay equal, and runs its snake again
+      set moved  [lindex $bands $band 3]
+      set height [lindex $bands $band 0]
+      set taken  [lrange [lsort -real -index 0 [lmap flop [lindex $bands $target 2] {
+        list [expr {abs([lindex $flop 2] - $height)}] $flop
+      }]] 0 [expr {[llength $moved] - 1}]]
+      set taken  [lmap pair $taken {lindex $pair 1}]
+      set kept   {}
+      foreach flop [lindex $bands $target 2] {
+        if {[lsearch -exact $taken $flop] < 0} {
+          lappend kept $flop
+        }
+      }
+      set members [lsort -integer -index 2 [concat [lindex $bands $band 2] $taken]]
+      set half    [expr {[llength $members] / 2}]
+      lset bands $band 2 [concat [lsort -integer -decreasing -index 1 [lrange $members $half end]] \
+        [lsort -integer -increasing -index 1 [lrange $members 0 [expr {$half - 1}]]]]
       lset bands $band 3 {}
+      lset bands $target 2 $kept
       lset bands $target 3 [concat [lindex $bands $target 3] $moved]
     }
   }

@@ -7,7 +7,9 @@ REPAIR_RTL_POWER := repair/rtl_power.patch
 REPAIR_CHECKS    := repair/model.patch repair/tb.patch
 REPAIR_RELEASES  := r141 r151 r161
 
-# Each repaired release is its frozen release's patched copy, patched again.
+# Each repaired release is its frozen release's patched copy, patched again,
+# with the bench's default case folder set to its own cases, which sign-off
+# reads.
 # Releases 1.5 and 1.6 share release 1.5's clock-gated row controller, so
 # they take the second RTL patch. Their layouts start from the registers of
 # their frozen release's placement (the SEED step builds it), since those
@@ -81,6 +83,9 @@ $$($(1)_BUILD)/src/patched: $$($(1)_BUILD)/stamps/src.md5 $$($(1)_FROM)/patched
 	@for patch in $$($(1)_PATCHES); do \
 	  patch -s -p1 -d $$($(1)_BUILD)/src < $$$$patch || { echo "$(1)-src: $$$$patch does not apply"; exit 1; }; \
 	done
+	@grep -q '"$$(ECO2_SRC)/tests/cases"' $$($(1)_BUILD)/src/tb/fayette_lin_tb.sv \
+	  || { echo "$(1)-src: the bench's default case folder is not $$(ECO2_SRC)/tests/cases"; exit 1; }
+	@sed -i 's#"$$(ECO2_SRC)/tests/cases"#"$$($(1)_BUILD)/src/tests/cases"#' $$($(1)_BUILD)/src/tb/fayette_lin_tb.sv
 	@rm -rf $$($(1)_BUILD)/src/tests/cases
 	@python3 $$($(1)_BUILD)/src/model/gen_cases.py --out $$($(1)_BUILD)/src/tests/cases \
 	  > $$($(1)_BUILD)/src/gen_cases.log 2>&1 || { tail -n 20 $$($(1)_BUILD)/src/gen_cases.log; exit 1; }
