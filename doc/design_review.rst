@@ -119,12 +119,19 @@ covers it.
        takes the oldest full slot and stays one row off for good, because a
        tag mismatch was only flagged.
      - high
-     - Rows are paired by tag. At a pixel row's end a slot with another tag
-       is kept when no later slot carries the row's tag, and released
-       together with every slot up to the matching one when one does
-       (section 5.3). A slot that fills after the row has ended is released
-       at the next row's end, so at most one more row is lost.
-     - errors, resets
+     - Rows are paired by tag, in each head's row order modulo 2048
+       (section 5.3). At a pixel row's end the read slot is released with
+       every slot up to the last one whose row is at or behind its own
+       head's last pixel row, and a read slot kept at three row ends in a
+       row is released with the slots after it. While rows are out of step,
+       a calibration row whose pixel row has started is dropped unless it
+       lands in the read slot. After a burst of B lost pixel rows of one
+       head at most B/2 more rows, rounded up, are zeroed. Releases 1.0 to
+       1.6 released only a slot up to one carrying the row's tag, which
+       locked after two lost pixel rows; releases 1.4.1, 1.5.1 and 1.6.1
+       carry the rule above.
+     - errors, resets, lost_rows_min, lost_rows_one, lost_rows_two
+       (releases 1.4.1, 1.5.1, 1.6.1)
    * - 13
      - SRAMs read again on every idle cycle are clocked at the full rate at
        one beat in four, about 32 mW, so the 40% partial-load target cannot

@@ -127,6 +127,9 @@ STATUS write of 1 and a read of STATUS      the read returns the value before th
 or its counter at one cfg edge
 galvo sample and a loop update of the       a sample accepted at edge m+2 or earlier is used, a later
 same head                                   one is kept for the next update
+read of LINE_STATUS and a change of         a read at cfg edge E returns in bits 23:0 period(h) as it
+period(h)                                   stood after core edge E-2, and in bit 31 the valid bit as
+                                            it stood after edge E-1
 two galvo samples of one head               the later one replaces the earlier one
 calibration write and pixel read of one     cannot happen: a slot is read only when full and written
 slot                                        only when filling
@@ -161,10 +164,11 @@ floor or ceiling of P / 256 cycles, and their sum over many lines tracks P.
 ----------------------
 
 core_rst_n must be low for at least 4 core cycles and cfg_rst_n for at least
-2 cfg cycles (4 core cycles). The pin register samples the reset at the first
-edge at which it is low. Units see it two edges later (core) or one cfg edge
-later (cfg). Transfers accepted before the reset reaches the port's logic are
-discarded.
+2 cfg cycles (4 core cycles). The pin register samples a reset at the first
+edge at which it is low, edge p. Units act on core_rst_n at core edge p+3,
+and on cfg_rst_n at the second cfg edge after p, and the readies are low
+after that edge. Transfers accepted before the reset reaches the port's logic
+are discarded.
 
 5.2 What each port shows
 ------------------------
@@ -176,7 +180,9 @@ bus in reset, `csr_awready`, `csr_wready`, `csr_arready`, `csr_bvalid` and
 
 After the reset pin returns high at edge d, `pix_tready` and `cal_tready` can
 rise from edge d+3, and the register bus accepts requests from the third cfg
-edge after cfg_rst_n was sampled high. A request offered in the first cycle
+edge after cfg_rst_n was sampled high. The galvo port has no ready. A sample
+accepted at edge d+3 or later is used, and one accepted at an earlier edge
+of the reset is lost, since the reset clears every held position. A request offered in the first cycle
 after the reset ends waits for its ready and is then handled normally.
 
 5.3 Resets and transfers between clocks

@@ -235,23 +235,75 @@ empty.
   marks its slot bad.
 * A pixel row reads the full slot that was filled first. Its first beat's tag
   is compared with the slot's tag.
+
+Rows of one head follow each other in row number modulo 2048. A tag U is at
+or before a tag T when U has T's head and T's row number is 0 to 1023 rows
+ahead of U's. Tags of two heads are not ordered by their values, and the
+slots keep the order in which they were filled. The block keeps the tag of
+the last pixel row of each head to start, and a row is behind when the last
+pixel row of its own head is at or after it. A pixel row is out of step when
+its first beat's tag differs from its slot's tag.
+
 * When a pixel row with tag T ends, its slot R is released as follows. If R's
-  tag is T, R becomes empty. Otherwise, if a later slot (full or filling)
-  carries tag T, R and every slot after it up to and including the first that
-  carries T become empty, a filling slot when its row ends. Otherwise R stays
-  full and is read by the next pixel row.
+  tag is T, R becomes empty. Otherwise a slot is passed when it is filling or
+  full and its row is behind, or when its calibration row was dropped. R and
+  every slot after it up to and including the last passed slot become empty,
+  a filling slot when its row ends. With no passed slot, R stays full and is
+  read by the next pixel row, unless it was kept at the two row ends before:
+  at the third, R alone becomes empty.
+* While the pixel row in progress, or the last one, is out of step, a
+  calibration row in another slot than R whose row is behind is dropped, at
+  its first beat or while it fills. Its slot is never read and empties when
+  the row ends. Between pixel rows the reader steps over a dropped slot to
+  the next one.
 
-A pixel row of one beat is released one edge later than a longer row,
-because its tag is registered at the edge that ends it. The next calibration
-row can then start one cycle later.
+The release reads the slots as they stand before the edge of the row's last
+beat, L. A calibration row whose first beat is accepted at L-1 or earlier
+takes part in it when it has T's head, and at L-2 or earlier when it has
+another head, since a slot's place behind its own head's last row is
+registered from its tag. The tag of each head's last pixel row counts for
+the other heads from the second edge after that row's first beat. A
+calibration row whose first beat is accepted at L does not take part, and is
+dropped or kept by the rule above. A pixel row of one beat is released one
+edge later than a longer row, because its tag is registered at the edge that
+ends it. The next calibration row can then start one cycle later.
 
-The last rule pairs rows by tag. A lost calibration row costs one pixel row,
-which has no records, and the next pixel row finds its own slot. A lost pixel
-row leaves a stale slot, which the next pixel row releases together with its
-own, so that row is lost too and the one after is paired again. After
-core_rst_n in mid-row on both streams, the pixel row in progress and the pixel
-row whose calibration row was in progress are lost, and the next rows are
-paired.
+The rules pair rows by tag. A lost calibration row costs one pixel row,
+which has no records, and the next pixel row finds its own slot. In a burst
+of B lost calibration rows, a read slot kept at three row ends is released
+for a later row, and at most (B - 1)/2 further pixel rows, rounded down,
+are zeroed after the B rows without records. A burst of B lost
+pixel rows leaves slots whose pixel rows have passed. The next pixel row of
+each of their heads releases them, and the calibration rows of the lost rows
+that are still to come are dropped as they arrive, except one that arrives
+in the read slot, because the block cannot know the next pixel row's tag
+before its first beat. That row is read by the next pixel row, which is
+zeroed. With the rows of one head, at most B/2 further pixel rows, rounded
+up, are zeroed while the late calibration rows pass, at any calibration lead
+from the minimum lead (section 6.4) to two rows ahead, and the rows after
+them are computed. The pixel stream waits for its slots meanwhile, and the
+calibration stream waits only for a slot that a later pixel row end
+releases.
+
+After core_rst_n in mid-row on both streams, the rest of the pixel row in
+progress and every pixel row whose calibration row had started before the
+reset are lost, since the reset empties the slots: the rest of one row and
+one more row with calibration one row ahead, and the rest of one row and two
+more rows with calibration two rows ahead. The next rows are paired.
+
+The slots are read in the order in which they were filled. A head whose
+pixel rows stop while its calibration rows go on therefore costs, in every
+round, the pixel row that reads each of its calibration rows, until its
+calibration rows stop too, and a slot of a head whose pixel rows never come
+is released only at the third row end that keeps it. Row numbers of a head
+that go back by fewer than 1024 rows, as at a frame that restarts after a
+few rows, break the order: rows of the new frame can be taken for passed
+rows and cost further rows, and a calibration source that paces its rows
+by the pixel rows can then wait for a pixel row that waits for it.
+
+Releases 1.0 to 1.6 release R only when R or a later slot carries T, and
+lock after two lost pixel rows with calibration one row ahead, or three at
+any lead, until core_rst_n (section 23).
 
 5.4 Errors and zeroed rows
 --------------------------
@@ -269,9 +321,10 @@ bad_slot        a pixel row starts on a slot marked bad
 
 A pixel row that starts with tag_mismatch or bad_slot is zeroed: every result
 of every beat of the row is zero, while TUSER and TLAST pass unchanged. A
-pixel row of wrong length on a good, matching slot is computed normally,
-because its records are valid for the beats that it has. Zeroing is decided at
-the first beat and carried with the beat's TUSER and TLAST to the output.
+pixel row of wrong length on a good, matching slot is computed with record b
+for its beat b, so after a beat lost in mid-row the later beats take the
+wrong records. pix_length reports the row. Zeroing is decided at the first
+beat and carried with the beat's TUSER and TLAST to the output.
 
 6. Flow control
 ===============
@@ -289,6 +342,12 @@ hold:
 * either the row in progress has not ended, or the full slot that the next
   row will read exists after edge k and is armed (section 7).
 
+With a credit to spare, once the next row's slot is full and its set issued
+(section 7), the next row's first beat is accepted at the edge after the
+later of the previous row's last beat L and f+3, where f is the edge of the
+previous row's first beat. This holds for rows of every length, after a kept
+slot and after a release of several slots.
+
 6.2 Credits
 -----------
 
@@ -301,7 +360,9 @@ hold 25 beats, and the counter admits at most 24, so no beat is lost when
 
 With `out_tready` high, a beat leaves 18 cycles after it enters and is
 returned to the counter 2 cycles later, so 20 beats are in flight and the
-counter never stops a stream of one beat per cycle.
+counter never stops a stream of one beat per cycle. With `out_tready` high
+the output register takes a beat from the FIFO at every edge, so the FIFO
+empties at one beat a cycle.
 
 6.3 Calibration stream
 ----------------------
@@ -439,8 +500,9 @@ Step   Definition
 5      C takes Kp e + I (the new I)
 =====  =============================================================
 
-The new I and C are written at edge m+8. Rows of other lengths make no
-update. Rows of one head are at least 256 cycles apart, so one datapath
+The new I and C are written at edge m+8, only if the head's trigger enable is
+high before that edge, and then with I as it stood after edge m+2. Rows of
+other lengths make no update. Rows of one head are at least 256 cycles apart, so one datapath
 serves all heads.
 
 A positive error means that the galvo is ahead of the camera's row, so the
@@ -468,7 +530,7 @@ with a = phase + 256:
 * else the phase takes a.
 
 While the enable is low the phase is zero, the active period follows
-period(h), the trigger is low, and I and C are held at zero, so a head
+period(h) as it stood before the edge, the trigger is low, and I and C are held at zero, so a head
 starts on its nominal period when its trigger enable rises. The enable is
 read from the TRIGGER register as it stands before the edge. A new period
 therefore applies from the next line.
@@ -478,16 +540,18 @@ therefore applies from the next line.
 
 Both resets are active low and synchronous to their own clock. Each is
 registered at its pin and reaches its units through a registered tree of
-equal depth, so no reset net crosses the strip in one cycle. Every unit sees
-core_rst_n at the third core edge after the pin register samples it, and
-cfg_rst_n at the second cfg edge after its pin register.
+equal depth, so no reset net crosses the strip in one cycle. The pin register
+samples a reset at the first edge at which it is low, edge p. Units act on
+core_rst_n at core edge p+3, and on cfg_rst_n at the second cfg edge after p,
+and the readies are low after that edge.
 
 ===========  ===========  =================================================================
 Reset        Minimum      Clears
 ===========  ===========  =================================================================
 core_rst_n   4 core_clk   lane valid pipelines, slot states, framing, credit counter,
              cycles       output FIFO and register, status bits and counters, galvo
-                          positions, integrators, corrections, trigger phases, readies
+                          positions, integrators, corrections, trigger phases, readies,
+                          and sets each active period to period(h)
 cfg_rst_n    2 cfg_clk    AXI4-Lite channels, register file values to their reset
              cycles       values, strobes from cfg_clk
 ===========  ===========  =================================================================
@@ -506,8 +570,9 @@ Each reset alone behaves as follows.
 * cfg_rst_n alone: the register bus stops accepting requests once the reset
   reaches it, and a write that has not committed is lost. The register file
   returns to its reset values, which the next calibration rows take (section
-  7) and the alignment loop reads at once. Streams, slots, status and the
-  loop state run on.
+  7) and the alignment loop reads at once. The trigger enables return to 0,
+  so every head's phase, I and C are cleared and its triggers stop (section
+  9.3). Streams, slots, status, galvo positions and row counts run on.
 
 While a reset is asserted at a port's logic, that port accepts no transfer:
 `pix_tready`, `cal_tready`, `out_tvalid`, `line_trigger` and the AXI4-Lite
@@ -1045,3 +1110,33 @@ samples, line triggers, cfg_clk and cfg_rst_n west, and scan east, on M4 to
 M7. The six macros stand against the north edge in two tiles of three, one
 tile for each map column, with their pin edges facing a channel or the
 centre gap.
+
+23. Releases 1.4.1, 1.5.1 and 1.6.1: the row release repaired
+=============================================================
+
+Releases 1.4.1, 1.5.1 and 1.6.1 are releases 1.4, 1.5 and 1.6 with the row
+controller's release rule of section 5.3. Releases 1.0 to 1.6 release the
+read slot at a pixel row's end only when it or a later slot carries the
+row's tag, so a slot whose pixel row was lost is kept until a later pixel
+row's own calibration row has started. After two lost pixel rows with
+calibration one row ahead, or three at any lead, every slot holds a row
+whose pixel row has passed, every later pixel row is zeroed, and
+`cal_tready` stays low until core_rst_n.
+
+Every other function, port, register and the ID (0x464C0102) are those of
+the release repaired. Each repaired release is a new layout in its release's
+outline, pins and settings, and starts at the utilization below (cells as
+scan twins and SRAMs over the core; the floorplan check, which counts the
+tap cells too, reads 64.7%, 65.2% and 64.0%).
+
+=========  ==================  ===========================  =====================
+Release    Repairs             Outline (die)                Start utilization
+=========  ==================  ===========================  =====================
+1.4.1      1.4 (main line)     414.126 x 71.280 um          64.3%
+1.5.1      1.5                 414.126 x 71.280 um          64.8%
+1.6.1      1.6 (derivative)    244.026 x 120.960 um         63.6%
+=========  ==================  ===========================  =====================
+
+The slots' outlines are fixed, so the start follows the netlist. Release
+1.0's rule of 62% (section 12) gave the outline of releases 1.0 and 1.1,
+and the netlists of the later releases start higher in it.
