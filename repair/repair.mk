@@ -56,7 +56,8 @@ r151_VARS = BUILD=$(r151_BUILD) DESIGN_JSON=repair/design_1.5.1.json FUNC_SDC=$(
             PNR_THREADS=$(r151_THREADS) RECOVER=1 PLACE_SEED=$(POWER_BUILD)/placed.def
 
 r161_VARS = BUILD=$(r161_BUILD) DESIGN_JSON=repair/design_1.6.1.json FUNC_SDC=$(BASE_SDC) \
-            RELEASE_SETTINGS="$(M128_SETTINGS)" RELEASE_FILES=$(M128_KIT) \
+            RELEASE_SETTINGS="$(M128_SETTINGS) repair/settings_1.6.1.tcl" RELEASE_FILES=$(M128_KIT) \
+            FLOORPLAN_EXTRA=repair/slot_pins_1.6.tcl \
             SYNTH_FIGURES="$(GRADE_SYNTH_FIGURES)" SYNTH_EXTRA_DONT_USE="$(GRADE_SYNTH_DONT_USE)" \
             PNR_THREADS=$(r161_THREADS) RECOVER=1 SRAM_MASTER=$(M128_MACRO) SRAM_MODEL=$(M128_MODEL) \
             PLACE_SEED=$(M128_BUILD)/placed.def
@@ -146,7 +147,7 @@ r151_TARGET_VARS = BUILD=$(r151_BUILD) NETLIST=$(r151_BUILD)/final/$(TOP).v SDC=
                    TARGETS=$(r151_BUILD)/targets RELEASE_SETTINGS="$(POWER_SETTINGS) repair/settings_1.5.1.tcl"
 r161_TARGET_VARS = BUILD=$(r161_BUILD) NETLIST=$(r161_BUILD)/final/$(TOP).v SDC=$(BASE_SDC) FUNC_SDC=$(BASE_SDC) \
                    TARGETS=$(r161_BUILD)/targets SRAM_MASTER=$(M128_MACRO) SRAM_MODEL=$(abspath $(M128_MODEL)) \
-                   RELEASE_SETTINGS="$(M128_SETTINGS)"
+                   RELEASE_SETTINGS="$(M128_SETTINGS) repair/settings_1.6.1.tcl"
 
 # Release 1.4's targets at 1.6 GHz, the spares' reach and the floorplan check
 check-targets-r141: r141-src
