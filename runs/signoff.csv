@@ -57,6 +57,26 @@ fayette_lin_151,standard_cell_power_mw,45.8362
 fayette_lin_151,synth_cells,55290
 fayette_lin_151,timed_endpoints,74162
 fayette_lin_151,wire_length_um,383790
+fayette_lin_161,bench_cycles,7266
+fayette_lin_161,bench_idle_from_ns,393.441
+fayette_lin_161,bench_idle_to_ns,4303.44
+fayette_lin_161,bench_latency_cycles,17
+fayette_lin_161,bench_pixels_per_cycle,8
+fayette_lin_161,bench_steady_from_ns,756.521
+fayette_lin_161,bench_steady_to_ns,4441.78
+fayette_lin_161,cell_area_um2,10371.7
+fayette_lin_161,core_area_um2,27959.3
+fayette_lin_161,die_area_um2,29517.4
+fayette_lin_161,excepted_endpoints,0
+fayette_lin_161,exceptions,1
+fayette_lin_161,hold_slack_ns,0.001616
+fayette_lin_161,period_ns,0.625
+fayette_lin_161,power_mw,64.2151
+fayette_lin_161,setup_slack_ns,0.020278
+fayette_lin_161,standard_cell_power_mw,46.3874
+fayette_lin_161,synth_cells,55345
+fayette_lin_161,timed_endpoints,74056
+fayette_lin_161,wire_length_um,375408
 fayette_lin_1g6,bench_cycles,7266
 fayette_lin_1g6,bench_idle_from_ns,393.441
 fayette_lin_1g6,bench_idle_to_ns,4303.44
