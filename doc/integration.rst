@@ -72,6 +72,36 @@ between the two ports, and every transfer between the clocks is timed as a
 synchronous path, so any offset between the two clock pins at the top level
 counts directly against those transfers and must be timed there.
 
+The table below gives the offset that the paths between the clocks leave in
+the final layout of each delivered release, one corner a run (`make
+clock-offset` on the release's final layout and SPEF with its functional
+constraints, in the flow's timer). A cfg_clk edge that is late at the pin by
+d gives the paths from core_clk to cfg_clk d more setup and d less hold, and
+the paths from cfg_clk to core_clk d less setup and d more hold, so the
+early window is the smaller of the first setup and the second hold slack,
+and the late window the smaller of the first hold and the second setup
+slack.
+
+===========  ======  =====================  =====================  ==============================
+Release      Corner  core_clk to cfg_clk    cfg_clk to core_clk    cfg_clk at the pin may be
+                     setup / hold           setup / hold
+===========  ======  =====================  =====================  ==============================
+1.4.1        SS      +70.8 / +35.9          +11.9 / +54.4          54.4 early to 11.9 late
+1.4.1        FF      +166.9 / +21.2         +155.9 / +18.3         18.3 early to 21.2 late
+1.5.1        SS      +32.5 / +56.6          +18.3 / +40.3          32.5 early to 18.3 late
+1.5.1        FF      +149.7 / +25.9         +144.7 / +14.7         14.7 early to 25.9 late
+1.6.1        SS      +33.5 / +55.9          +19.4 / +35.3          33.5 early to 19.4 late
+1.6.1        FF      +184.4 / +16.2         +161.0 / +13.1         13.1 early to 16.2 late
+===========  ======  =====================  =====================  ==============================
+
+A top level must keep the offset inside the narrower of the two corners'
+windows: 18.3 ps early to 11.9 ps late for release 1.4.1, 14.7 ps early to
+18.3 ps late for release 1.5.1 and 13.1 ps early to 16.2 ps late for
+release 1.6.1. The figures are the flow's timer on the final layout and its
+own extraction (layouts rp-04, rp-07 and rp-08, run record rp-01),
+which read within a few ps of sign-off's near the worst ends (run records
+gp-01 and m128-01); the frozen releases' windows were not computed.
+
 Inside the block each clock has its own tree. The core_clk tree runs as a
 balanced trunk from the north centre to the four lane-pair tiles, and the
 cfg_clk tree stays at the west end, delayed at its root until its mean
@@ -146,8 +176,9 @@ Reset           Clock     Minimum low            Ports held inactive while in re
                                                  ``csr_rvalid``                       sampled high
 ==============  ========  =====================  ===================================  ================================
 
-The pin register samples a reset at the first edge at which it is low, and
-the units see it two core edges or one cfg edge later. Transfers accepted
+The pin register samples a reset at the first edge at which it is low, edge
+p. Units act on core_rst_n at core edge p+3, and on cfg_rst_n at the second
+cfg edge after p, and the readies are low after that edge. Transfers accepted
 before a reset reaches a port's logic are discarded. A request that is
 offered in the first cycle after the release waits for its ready and is then
 handled normally.
@@ -900,7 +931,109 @@ cut the gate's enable from that net and connect the fix's enable, and the
 spare flops close their scan chains. The cfg_clk clusters stand west of x =
 150 um, around the register file, which lies in the centre gap.
 
-18. Open items
+18. Releases 1.4.1, 1.5.1 and 1.6.1
+==================================
+
+Releases 1.4.1, 1.5.1 and 1.6.1 repair the map buffer's slot release in
+releases 1.4, 1.5 and 1.6 (fayette_lin block specification, sections 5.3
+and 23). Each drops into its release's slot with the same outline, pins,
+pin order, clocks, modes, port budgets and register map, which sign-off's
+frozen check holds, and answers with the same ID, 0x464C0102, so the ID does
+not tell a repaired release from its release. Every section above holds
+for release 1.4.1 with release 1.4's figures, and sections 16 and 17 for
+releases 1.5.1 and 1.6.1, with the figures of the table below in place of
+theirs. The views are made by `make r141-views`, `r151-views` and
+`r161-views` in ``build/r141``, ``build/r151`` and ``build/r161`` under the
+names of section 9.
+
+A top level that gives the block bursts of lost pixel rows gets its rows
+computed again after them (specification, section 5.3): with the rows of
+one head, at most half the burst, rounded up, more pixel rows are zeroed,
+and the calibration stream is never held for good. Releases 1.0 to 1.6 stop
+both streams for good after two lost pixel rows with calibration one row
+ahead, or three at any lead, until core_rst_n. A top level that stops a
+head's pixel rows should stop its calibration rows too, since each
+calibration row of that head costs the pixel row that reads it.
+
+The table below gives the figures of each release's record layout and
+sign-off, in ps and mW, with release 1.4's, 1.5's and 1.6's beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4.1 (rp-04, rel-17)
+     - 1.4 (full-15)
+     - 1.5.1 (rp-07, rel-17)
+     - 1.5 (pw-11, so-power-05)
+     - 1.6.1 (rp-08, rel-18)
+     - 1.6 (m128-01, rel-16)
+   * - Sign-off verdict
+     - PASS
+     - PASS
+     - FAIL on power_mw and its standard cells alone (tb/pending)
+     - OPEN (the same two goals)
+     - OPEN (macro power, power_mw and its standard cells)
+     - OPEN (macro power)
+   * - Setup at SS / hold at FF, sign-off
+     - +15.0 / +5.4
+     - +24.1 / +5.3
+     - +19.2 / +2.1
+     - +19.0 / +2.1
+     - +20.3 / +1.6
+     - +20.7 / +1.9
+   * - power_mw / standard cells in it, sign-off
+     - 83.29 / 47.84
+     - 82.65 / 47.26
+     - 81.21 / 45.84
+     - 80.92 / 45.55
+     - 64.22 / 46.39
+     - 62.83 / 44.99
+   * - Standard-cell power at full load, own scripts at TT
+     - 48.52
+     - 48.01
+     - 46.57
+     - 46.26
+     - 47.06
+     - 45.70
+   * - One beat in four / idle, of full load
+     - 37.4% / 14.6%
+     - 37.2% / 14.3%
+     - 35.2% / 9.2%
+     - 35.2% / 9.9%
+     - 35.0% / 9.5%
+     - 34.7% / 9.5%
+   * - Cells synthesized / cell area (um2)
+     - 53,637 / 10,206
+     - 52,881 / 10,149
+     - 55,290 / 10,298
+     - 53,876 / 10,143
+     - 55,345 / 10,372
+     - 54,139 / 10,195
+   * - Wire length (um)
+     - 353,733
+     - 369,620
+     - 383,790
+     - 371,305
+     - 375,408
+     - 365,318
+   * - Starting utilization
+     - 64.3%
+     - 64.4% (release 1.3's layout)
+     - 64.8%
+     - 64.7%
+     - 63.6%
+     - 63.6%
+
+Sign-off figures are from runs/signoff.csv and each run's report; the
+power by the own scripts is `make check-targets-r141` and so on, at TT on
+the bench's windows. Release 1.5.1's verdict was taken before its two
+goals were listed in tb/pending. Release 1.6.1's full-load cell power is
+1.36 mW above release 1.6's, at the flops' clock pins and data: its layout
+ends with 1,786 flops above the smallest size where release 1.6 has 759,
+grown at the setup repair on global routes (run record rp-01, section 4).
+
+19. Open items
 ==============
 
 * Hold inside the block meets by +4.8 ps at sign-off in releases 1.0 and
@@ -916,3 +1049,7 @@ spare flops close their scan chains. The cfg_clk clusters stand west of x =
 * Only the SS model has been compared with flat timing, on 19 ports. The FF
   model and hold at FF are not compared.
 * The power is given at the typical corner only.
+* Releases 1.5.1 and 1.6.1 draw more standard-cell power at full load
+  than the goal of 46.26 mW (46.57 and 47.06 mW by the own scripts, where
+  releases 1.5 and 1.6 draw 46.26 and 45.70 mW), and release 1.6.1 more standard-cell leakage (0.110 mW against
+  0.10 mW); their sign-off power goals stay open (section 18).

@@ -997,6 +997,196 @@ in this folder, named after the run.
      - 0
      - -
      - m128-01.rst
+   * - rp-01
+     - work
+     - 1.4.1 final, 1.5.1 final, 1.6.1 stopped at global route (form 2)
+     - +10.3, +0.9, -24.2
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - rp-01.rst
+   * - rp-02
+     - work
+     - 1.5.1 and 1.6.1 stopped at global route (form 3, from scratch)
+     - -46.4, -25.3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-01.rst
+   * - rp-03
+     - work
+     - 1.5.1 and 1.6.1 final from the frozen registers (form 3)
+     - +4.0, +17.6
+     - 0
+     - +3.2, +3.1
+     - -
+     - 0
+     - -
+     - rp-01.rst
+   * - rp-04
+     - 7eda823
+     - 1.4.1 final (record); 1.6.1 final; 1.5.1 stopped at global route
+     - +10.6, +16.9, -70.1
+     - 0
+     - +8.1, +3.2
+     - 3 edges
+     - 0
+     - -
+     - rp-01.rst
+   * - rp-05
+     - work
+     - 1.5.1 final, chains ending east, chains unequal
+     - +10.0
+     - 0
+     - +3.1
+     - -
+     - 0
+     - -
+     - rp-01.rst
+   * - rp-06
+     - work
+     - 1.5.1 stopped at global route, chains equal
+     - -69.4
+     - -
+     - -
+     - 1 edge
+     - -
+     - -
+     - rp-01.rst
+   * - rp-07
+     - 7eda823
+     - 1.5.1 (record) and 1.6.1 final, equality registers apart; 1.6.1's pins moved
+     - +1.9, +14.3
+     - 0
+     - +3.1, +3.1
+     - 2 and 1 edges
+     - 0
+     - -
+     - rp-01.rst
+   * - so141-02
+     - work
+     - sign-off of 1.4.1 rp-04, stopped before DRC; bench read frozen cases
+     - pass
+     - 0
+     - pass
+     - -
+     - -
+     - -
+     - rp-01.rst
+   * - so161-02
+     - work
+     - sign-off of 1.6.1 rp-04, stopped before DRC; bench read frozen cases
+     - pass
+     - 0
+     - pass
+     - -
+     - -
+     - -
+     - rp-01.rst
+   * - ci-24
+     - 7eda823
+     - CI on a fresh clone, empty HOME, 20 minutes beside rel-17
+     - pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-01.rst
+   * - rel-17
+     - 7eda823
+     - release run of 1.4.1, 1.5.1 and 1.6.1 on a fresh clone: fingerprints matched; 1.4.1 SIGNOFF PASS (29); 1.5.1 SIGNOFF FAIL on its two power goals alone; 1.6.1 frozen pins failed (311 moved), stopped
+     - +15.0, +19.2
+     - 0
+     - +5.4, +2.1
+     - -
+     - 0
+     - -
+     - rp-01.rst
+   * - tg-r141-01
+     - 7eda823
+     - target scripts of 1.4.1 on rp-04 in rel-17: all passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-01.rst
+   * - tg-r151-01
+     - 7eda823
+     - target scripts of 1.5.1 on rp-07 in rel-17: full-load cell power 46.57 mW against 46.26 failed; floorplan check passed on its own
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-01.rst
+   * - tg-r161-01
+     - 7eda823
+     - target scripts of 1.6.1 on rp-07 in rel-17: idle 10.9% against 10% failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-01.rst
+   * - rp-08
+     - b0a5ea4
+     - 1.6.1 final (record), release 1.6's 798 signal pins
+     - +17.4
+     - 0
+     - +3.1
+     - 4 edges
+     - 0
+     - -
+     - rp-01.rst
+   * - ci-25
+     - b0a5ea4
+     - CI on a fresh clone, empty HOME, 22 minutes beside rel-17 and rel-18
+     - pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-01.rst
+   * - rel-18
+     - b0a5ea4
+     - release run of 1.6.1 on a fresh clone, tb/pending of 8f89044: fingerprints matched, frozen check passed, SIGNOFF OPEN (28) on three goals of tb/pending
+     - +20.3
+     - 0
+     - +1.6
+     - -
+     - 0
+     - -
+     - rp-01.rst
+   * - tg-r161-02
+     - b0a5ea4
+     - target scripts of 1.6.1 on rp-08 in the working checkout: idle 9.5% passed; leakage 0.110 mW and full-load cell power 47.06 mW failed; reach and floorplan check passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-01.rst
+   * - so151-03
+     - 75304e7
+     - sign-off of 1.5.1 rp-07 in rel-17's clone with its goals pending: @SO151ROW@
+     - @
+     - @
+     - @
+     - -
+     - @
+     - -
+     - rp-01.rst
 
 WNS and hold are the flow's own reports for layout runs and sign-off's
 figures (worst over both modes and corners) for sign-off runs. Area is the
@@ -1048,3 +1238,18 @@ tg-m128-01 to tg-m128-05 are their target scripts, and rel-16 is release
 1.6's release run on a fresh clone of 6398c3c, with tg-m128-06 its target
 scripts (runs/m128-01.rst). ci-20 (6f8ae81, beside rel-16, 51 minutes) and
 ci-21 (dcae530, alone, 47 minutes) are CI runs on fresh clones.
+The rp runs are the layouts of the repaired releases 1.4.1, 1.5.1 and
+1.6.1 in the working checkout, with the flow's slacks on the router's
+extraction (record rp-01): rp-01 to rp-03 ran earlier forms of the repair,
+whose RTL was not committed in those forms, and rp-04, rp-07 (1.5.1) and
+rp-08 are the record layouts, whose sums repair/release-1.4.1, -1.5.1 and
+-1.6.1.sha256 hold. so141-02 and so161-02 are sign-off runs on earlier
+layouts in the working checkout. ci-22 (882e9b5, failed: the frozen cases
+and unequal chains), ci-23 (d60d7ce, 17 minutes beside two layouts), ci-24
+and ci-25 are CI runs on fresh clones. rel-17 is the release run of the
+three repaired releases, with tg-r141-01 to tg-r161-01 their target
+scripts, and rel-18 that of release 1.6.1, with tg-r161-02 its target
+scripts run on the same layout in the working checkout, after its pins were taken from
+release 1.6; its clone was moved on to 8f89044, which changes tb/pending
+alone, before its sign-off began. so151-03 ran release 1.5.1's sign-off
+again on rel-17's layout with its two goals listed.
