@@ -932,7 +932,7 @@ spare flops close their scan chains. The cfg_clk clusters stand west of x =
 150 um, around the register file, which lies in the centre gap.
 
 18. Releases 1.4.1, 1.5.1 and 1.6.1
-==================================
+===================================
 
 Releases 1.4.1, 1.5.1 and 1.6.1 repair the map buffer's slot release in
 releases 1.4, 1.5 and 1.6 (fayette_lin block specification, sections 5.3
@@ -971,7 +971,7 @@ sign-off, in ps and mW, with release 1.4's, 1.5's and 1.6's beside them.
    * - Sign-off verdict
      - PASS
      - PASS
-     - FAIL on power_mw and its standard cells alone (tb/pending)
+     - OPEN on power_mw and its standard cells (so151-03)
      - OPEN (the same two goals)
      - OPEN (macro power, power_mw and its standard cells)
      - OPEN (macro power)
@@ -1027,8 +1027,9 @@ sign-off, in ps and mW, with release 1.4's, 1.5's and 1.6's beside them.
 
 Sign-off figures are from runs/signoff.csv and each run's report; the
 power by the own scripts is `make check-targets-r141` and so on, at TT on
-the bench's windows. Release 1.5.1's verdict was taken before its two
-goals were listed in tb/pending. Release 1.6.1's full-load cell power is
+the bench's windows. Release 1.5.1's verdict is that of a second sign-off
+of the same layout after its two goals were listed in tb/pending (rel-17
+gave the same figures). Release 1.6.1's full-load cell power is
 1.36 mW above release 1.6's, at the flops' clock pins and data: its layout
 ends with 1,786 flops above the smallest size where release 1.6 has 759,
 grown at the setup repair on global routes (run record rp-01, section 4).

@@ -1177,14 +1177,24 @@ in this folder, named after the run.
      - -
      - -
      - rp-01.rst
+   * - tg-r161-03
+     - 8f89044
+     - target scripts of 1.6.1 on rp-08 in rel-18: as tg-r161-02, stopped at the leakage (0.110 mW)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-01.rst
    * - so151-03
      - 75304e7
-     - sign-off of 1.5.1 rp-07 in rel-17's clone with its goals pending: @SO151ROW@
-     - @
-     - @
-     - @
+     - sign-off of 1.5.1 rp-07 in rel-17's clone with its goals pending: SIGNOFF OPEN (29, record check passed)
+     - +19.2
+     - 0
+     - +2.1
      - -
-     - @
+     - 0
      - -
      - rp-01.rst
 
@@ -1248,8 +1258,9 @@ layouts in the working checkout. ci-22 (882e9b5, failed: the frozen cases
 and unequal chains), ci-23 (d60d7ce, 17 minutes beside two layouts), ci-24
 and ci-25 are CI runs on fresh clones. rel-17 is the release run of the
 three repaired releases, with tg-r141-01 to tg-r161-01 their target
-scripts, and rel-18 that of release 1.6.1, with tg-r161-02 its target
-scripts run on the same layout in the working checkout, after its pins were taken from
+scripts, and rel-18 that of release 1.6.1, with tg-r161-03 its target scripts
+and tg-r161-02 the same scripts on the same layout in the working
+checkout, after its pins were taken from
 release 1.6; its clone was moved on to 8f89044, which changes tb/pending
 alone, before its sign-off began. so151-03 ran release 1.5.1's sign-off
 again on rel-17's layout with its two goals listed.

@@ -32,17 +32,17 @@ bench cases, then against a probe of scenarios that the cases do not hold
 (several heads in turn, a head that stops, frame restarts, one-beat rows,
 bursts of lost calibration rows).
 
-=====  ===================================================================  =============================================
-Form   Release at a row's end                                               Found by the model or the probe
-=====  ===================================================================  =============================================
-1      slots at or before the row's tag (its head) released; a              errors case locked: a later block's rows of
-       calibration row at or before the last pixel row dropped on arrival  head 0 go back in number, so they were dropped
-2      as 1, drops only while rows are out of step and never into the       8 heads in turn with 3 lost rows: every later
-       read slot                                                            row zeroed; stopped heads lock the slots
-3      a slot is passed against its own head's last pixel row; a read       a burst of 3 or more lost calibration rows
-       slot kept three times is released with every queued slot            locks or keeps the streams 3 rows apart
-4      as 3, the read slot alone released at the third keep                 (section 5)
-=====  ===================================================================  =============================================
+=====  ======================================================================  =============================================
+Form   Release at a row's end                                                  Found by the model or the probe
+=====  ======================================================================  =============================================
+1      slots at or before the row's tag (its head) released; a                 errors case locked: a later block's rows of
+       calibration row at or before the last pixel row dropped on arrival      head 0 go back in number, so they were dropped
+2      as 1, drops only while rows are out of step and never into the          8 heads in turn with 3 lost rows: every later
+       read slot                                                               row zeroed; stopped heads lock the slots
+3      a slot is passed against its own head's last pixel row; a read          a burst of 3 or more lost calibration rows
+       slot kept three times is released with every queued slot                locks or keeps the streams 3 rows apart
+4      as 3, the read slot alone released at the third keep                    (section 5)
+=====  ======================================================================  =============================================
 
 The csr test's foreign one-beat pixel row (tag 0x0456 on a slot of 0x0123,
 both head 0) now passes the slot by row order, so it takes head 4 (0x2456)
@@ -153,6 +153,9 @@ after each:
   35.2%, leakage 0.084 mW passed, full-load cell power 46.57 mW against
   46.26 mW failed, after which make stopped; `make r151-check-floorplan`
   on the same build then passed.
+  A second sign-off of the same layout in rel-17's clone at 75304e7, with
+  the two goals listed in tb/pending (so151-03), gave SIGNOFF OPEN with 29
+  checks passed, its record check among them.
 * 1.6.1 (rp-07): the frozen check failed on the pins and their order (311
   of 798 signal pins moved), so the sign-off was stopped; its target
   scripts (tg-r161-01) gave idle 10.9% against 10% and full-load cell power
@@ -190,13 +193,14 @@ tb/pending: macro_power_mw 17.83 mW (goal 17.7, as in release 1.6),
 power_mw 64.22 mW (goal 63.24) and its standard cells 46.39 mW (goal
 45.55). Setup +20.3 ps met its goal of +15 ps; hold +1.6 ps.
 
-The own target scripts on rp-08 (tg-r161-02, working checkout, same sums)
-passed the clock, Vt, gating, reset, scan and ratio scripts, with idle
-9.5% and one beat in four 35.0% of 47.06 mW at full load, the reach of the
-spares and the floorplan check. Two goals of release 1.6 failed: the
-standard-cell leakage at TT, 0.110 mW against 0.10 mW (SLVT 0.088 mW
-against 0.057 mW in release 1.6), and the full-load cell power, 47.06 mW
-against 46.26 mW.
+The own target scripts on rp-08 (tg-r161-03 after rel-18's sign-off, and
+tg-r161-02 in the working checkout on a layout with the same sums) passed
+the clock, Vt, gating, reset, scan and ratio scripts, with idle 9.5% and
+one beat in four 35.0% of 47.06 mW at full load, and the reach of the
+spares. The standard-cell leakage at TT failed, 0.110 mW against 0.10 mW
+(SLVT 0.088 mW against 0.057 mW in release 1.6), and make stopped there;
+run on their own in the working checkout, the full-load cell power check
+failed, 47.06 mW against 46.26 mW, and the floorplan check passed.
 
 Against release 1.6 the full load's difference is at the flops: their
 clock pins take 0.52 mW more and their data 0.53 mW more. rp-08 ends with
