@@ -1177,6 +1177,16 @@ in this folder, named after the run.
      - -
      - -
      - rp-01.rst
+   * - ci-26
+     - e4750d9
+     - CI on a fresh clone, empty HOME, 14 minutes alone
+     - pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-01.rst
    * - tg-r161-03
      - 8f89044
      - target scripts of 1.6.1 on rp-08 in rel-18: as tg-r161-02, stopped at the leakage (0.110 mW)
@@ -1255,8 +1265,8 @@ whose RTL was not committed in those forms, and rp-04, rp-07 (1.5.1) and
 rp-08 are the record layouts, whose sums repair/release-1.4.1, -1.5.1 and
 -1.6.1.sha256 hold. so141-02 and so161-02 are sign-off runs on earlier
 layouts in the working checkout. ci-22 (882e9b5, failed: the frozen cases
-and unequal chains), ci-23 (d60d7ce, 17 minutes beside two layouts), ci-24
-and ci-25 are CI runs on fresh clones. rel-17 is the release run of the
+and unequal chains), ci-23 (d60d7ce, 17 minutes beside two layouts), ci-24,
+ci-25 and ci-26 are CI runs on fresh clones. rel-17 is the release run of the
 three repaired releases, with tg-r141-01 to tg-r161-01 their target
 scripts, and rel-18 that of release 1.6.1, with tg-r161-03 its target scripts
 and tg-r161-02 the same scripts on the same layout in the working
