@@ -4,7 +4,7 @@
 
 REPAIR_FUNC_BUILD ?= build/repair_func
 REPAIR_BENCH_JOBS ?= 6
-REPAIR_LOST_TESTS := lost_rows_min lost_rows_one lost_rows_two
+REPAIR_LOST_TESTS := lost_rows_min lost_rows_one lost_rows_two lost_bursts lost_bursts_heads
 
 r141_DESIGN := repair/design_1.4.1.json
 r151_DESIGN := repair/design_1.5.1.json
@@ -15,12 +15,21 @@ r141_FROZEN := eco2/design.json
 r151_FROZEN := power/design.json
 r161_FROZEN := m128/design.json
 
+# Each repaired row controller taken back to the rule that never stepped
+# over a read slot whose row had passed: the burst tests must fail on it by
+# their bound of zeroed rows
+r141_UNMENDED := repair/unmended.patch
+r151_UNMENDED := repair/unmended_power.patch
+r161_UNMENDED := repair/unmended_power.patch
+REPAIR_BURST_TESTS := lost_bursts lost_bursts_heads
+
 r141_MACRO_MODEL := tb/fakeram_256x64.sv
 r151_MACRO_MODEL := tb/fakeram_256x64.sv
 r161_MACRO_MODEL := $(M128_MODEL)
 
 REPAIR_FUNC_TARGETS := $(addprefix repair-bench-,$(REPAIR_RELEASES)) $(addprefix repair-model-,$(REPAIR_RELEASES)) \
                        $(addprefix repair-lost-rows-before-,$(REPAIR_RELEASES)) repair-bench repair-lost-rows-before \
+                       $(addprefix repair-bursts-unmended-,$(REPAIR_RELEASES)) repair-bursts-unmended \
                        repair-model ci-repair-function
 
 .PHONY: $(REPAIR_FUNC_TARGETS)
@@ -114,6 +123,27 @@ repair-lost-rows-before-$(1): $(1)-src $$(CELL_MODELS)
 	done; \
 	[ $$$$failed -eq 0 ]
 
+# The burst tests on the repaired RTL taken back by that patch: each run
+# fails on its bound of zeroed rows
+repair-bursts-unmended-$(1): $(1)-src $$(CELL_MODELS)
+	$$(call repair_copy,$$(REPAIR_FUNC_BUILD)/$(1)_unmended,$$($(1)_DESIGN),$$($(1)_DESIGN))
+	@patch -s -p1 -d $$(REPAIR_FUNC_BUILD)/$(1)_unmended < $$($(1)_UNMENDED) \
+	  || { echo "$$@: $$($(1)_UNMENDED) does not apply"; exit 1; }
+	$$(call repair_runs,$$(REPAIR_BURST_TESTS),$$(REPAIR_FUNC_BUILD)/$(1)_unmended,$$($(1)_DESIGN),$$($(1)_DESIGN),$$($(1)_MACRO_MODEL))
+	@failed=0; \
+	for test in $$(REPAIR_BURST_TESTS); do \
+	  log=$$(REPAIR_FUNC_BUILD)/$(1)_unmended/logs/bench_$$$$test.log; status=$$$$(cat $$$$log.status 2>/dev/null || echo 2); \
+	  line=$$$$(grep -m 1 '^BENCH FAIL' $$$$log 2>/dev/null); \
+	  if $$(call repair_passed,$$$$status,$$$$log); then \
+	    failed=$$$$((failed + 1)); echo "$$@: $$$$test passed on the unmended RTL"; \
+	  elif echo "$$$$line" | grep -q 'rows zeroed after [0-9]* lost pixel rows, more than'; then \
+	    echo "$$@: $$$$test caught, $$$$(echo "$$$$line" | cut -c 1-140)"; \
+	  else \
+	    failed=$$$$((failed + 1)); echo "$$@: $$$$test failed, but not on its bound, exit $$$$status: $$$$line"; \
+	  fi; \
+	done; \
+	[ $$$$failed -eq 0 ]
+
 repair-model-$(1): $(1)-src
 	@mkdir -p $$(REPAIR_FUNC_BUILD)
 	@python3 $$($(1)_BUILD)/src/model/test_model.py > $$(REPAIR_FUNC_BUILD)/model_$(1).log 2>&1 \
@@ -127,5 +157,6 @@ $(foreach release,$(REPAIR_RELEASES),$(eval $(call repair_function,$(release))))
 repair-bench: $(addprefix repair-bench-,$(REPAIR_RELEASES))
 repair-lost-rows-before: $(addprefix repair-lost-rows-before-,$(REPAIR_RELEASES))
 repair-model: $(addprefix repair-model-,$(REPAIR_RELEASES))
+repair-bursts-unmended: $(addprefix repair-bursts-unmended-,$(REPAIR_RELEASES))
 
-ci-repair-function: repair-model repair-bench repair-lost-rows-before
+ci-repair-function: repair-model repair-bench repair-lost-rows-before repair-bursts-unmended
