@@ -149,33 +149,51 @@ r161_TARGET_VARS = BUILD=$(r161_BUILD) NETLIST=$(r161_BUILD)/final/$(TOP).v SDC=
                    TARGETS=$(r161_BUILD)/targets SRAM_MASTER=$(M128_MACRO) SRAM_MODEL=$(abspath $(M128_MODEL)) \
                    RELEASE_SETTINGS="$(M128_SETTINGS) repair/settings_1.6.1.tcl"
 
+# Every script of a release runs, a failed one too, and the rule fails at
+# the end with the list of those that failed.
+
 # Release 1.4's targets at 1.6 GHz, the spares' reach and the floorplan check
 check-targets-r141: r141-src
-	@$(MAKE) --no-print-directory check-targets $(r141_TARGET_VARS) BENCH_ROOT=$(abspath $(r141_BUILD)/src) \
-	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625
-	@$(MAKE) --no-print-directory base-reach SPARE_DEF=$(r141_BUILD)/final/$(TOP).def BASE_BUILD=$(r141_BUILD)
-	@$(MAKE) --no-print-directory r141-check-floorplan
+	@failed=""; \
+	$(MAKE) --no-print-directory check-targets $(r141_TARGET_VARS) BENCH_ROOT=$(abspath $(r141_BUILD)/src) \
+	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625 || failed="$$failed check-targets"; \
+	$(MAKE) --no-print-directory base-reach SPARE_DEF=$(r141_BUILD)/final/$(TOP).def BASE_BUILD=$(r141_BUILD) \
+	  || failed="$$failed base-reach"; \
+	$(MAKE) --no-print-directory r141-check-floorplan || failed="$$failed r141-check-floorplan"; \
+	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; echo "$@: every script passed"
 
 # Release 1.5's targets: as above, the spares' reach with the gates' enables,
 # the standard-cell leakage at TT and the full-load cell power
 check-targets-r151: r151-src
-	@$(MAKE) --no-print-directory check-targets $(r151_TARGET_VARS) BENCH_ROOT=$(abspath $(r151_BUILD)/src) \
-	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625 POWER_IDLE_LIMIT=0.10
-	@$(MAKE) --no-print-directory power-reach POWER_SPARE_DEF=$(r151_BUILD)/final/$(TOP).def POWER_BUILD=$(r151_BUILD)
-	@$(MAKE) --no-print-directory power-classes $(r151_TARGET_VARS) POWER_CLASSES_OUT=$(r151_BUILD)/targets/power_classes
-	@python3 power/check_leakage.py $(r151_BUILD)/targets/power_classes/leakage_vt.csv $(POWER_LEAKAGE_MAX)
-	@python3 m128/check_cell_power.py $(r151_BUILD)/targets/power_classes/power_classes.csv $(M128_CELL_POWER_MAX)
-	@$(MAKE) --no-print-directory r151-check-floorplan
+	@failed=""; \
+	$(MAKE) --no-print-directory check-targets $(r151_TARGET_VARS) BENCH_ROOT=$(abspath $(r151_BUILD)/src) \
+	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625 POWER_IDLE_LIMIT=0.10 || failed="$$failed check-targets"; \
+	$(MAKE) --no-print-directory power-reach POWER_SPARE_DEF=$(r151_BUILD)/final/$(TOP).def POWER_BUILD=$(r151_BUILD) \
+	  || failed="$$failed power-reach"; \
+	$(MAKE) --no-print-directory power-classes $(r151_TARGET_VARS) POWER_CLASSES_OUT=$(r151_BUILD)/targets/power_classes \
+	  || failed="$$failed power-classes"; \
+	python3 power/check_leakage.py $(r151_BUILD)/targets/power_classes/leakage_vt.csv $(POWER_LEAKAGE_MAX) \
+	  || failed="$$failed check_leakage"; \
+	python3 m128/check_cell_power.py $(r151_BUILD)/targets/power_classes/power_classes.csv $(M128_CELL_POWER_MAX) \
+	  || failed="$$failed check_cell_power"; \
+	$(MAKE) --no-print-directory r151-check-floorplan || failed="$$failed r151-check-floorplan"; \
+	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; echo "$@: every script passed"
 
 # Release 1.6's targets
 check-targets-r161: r161-src
-	@$(MAKE) --no-print-directory check-targets $(r161_TARGET_VARS) BENCH_ROOT=$(abspath $(r161_BUILD)/src) \
-	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625 POWER_IDLE_LIMIT=0.10
-	@$(MAKE) --no-print-directory m128-reach M128_SPARE_DEF=$(r161_BUILD)/final/$(TOP).def M128_BUILD=$(r161_BUILD)
-	@$(MAKE) --no-print-directory power-classes $(r161_TARGET_VARS) POWER_CLASSES_OUT=$(r161_BUILD)/targets/power_classes
-	@python3 power/check_leakage.py $(r161_BUILD)/targets/power_classes/leakage_vt.csv $(M128_LEAKAGE_MAX)
-	@python3 m128/check_cell_power.py $(r161_BUILD)/targets/power_classes/power_classes.csv $(M128_CELL_POWER_MAX)
-	@$(MAKE) --no-print-directory r161-check-floorplan
+	@failed=""; \
+	$(MAKE) --no-print-directory check-targets $(r161_TARGET_VARS) BENCH_ROOT=$(abspath $(r161_BUILD)/src) \
+	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625 POWER_IDLE_LIMIT=0.10 || failed="$$failed check-targets"; \
+	$(MAKE) --no-print-directory m128-reach M128_SPARE_DEF=$(r161_BUILD)/final/$(TOP).def M128_BUILD=$(r161_BUILD) \
+	  || failed="$$failed m128-reach"; \
+	$(MAKE) --no-print-directory power-classes $(r161_TARGET_VARS) POWER_CLASSES_OUT=$(r161_BUILD)/targets/power_classes \
+	  || failed="$$failed power-classes"; \
+	python3 power/check_leakage.py $(r161_BUILD)/targets/power_classes/leakage_vt.csv $(M128_LEAKAGE_MAX) \
+	  || failed="$$failed check_leakage"; \
+	python3 m128/check_cell_power.py $(r161_BUILD)/targets/power_classes/power_classes.csv $(M128_CELL_POWER_MAX) \
+	  || failed="$$failed check_cell_power"; \
+	$(MAKE) --no-print-directory r161-check-floorplan || failed="$$failed r161-check-floorplan"; \
+	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; echo "$@: every script passed"
 
 include repair/function.mk
 
