@@ -256,6 +256,12 @@ its first beat's tag differs from its slot's tag.
   its first beat or while it fills. Its slot is never read and empties when
   the row ends. Between pixel rows the reader steps over a dropped slot to
   the next one.
+* Between pixel rows, while the last one is out of step, a read slot R
+  whose row is behind is released, and the reader steps over it, once a
+  later slot holds a calibration row that is not dropped, from the second
+  edge after that row's first beat. Until then the next pixel row waits
+  while a later calibration row fills, and then reads R, one edge later
+  than a slot whose row is not behind.
 
 The release reads the slots as they stand before the edge of the row's last
 beat, L. A calibration row whose first beat is accepted at L-1 or earlier
@@ -272,18 +278,27 @@ The rules pair rows by tag. A lost calibration row costs one pixel row,
 which has no records, and the next pixel row finds its own slot. In a burst
 of B lost calibration rows, a read slot kept at three row ends is released
 for a later row, and at most (B - 1)/2 further pixel rows, rounded down,
-are zeroed after the B rows without records. A burst of B lost
-pixel rows leaves slots whose pixel rows have passed. The next pixel row of
-each of their heads releases them, and the calibration rows of the lost rows
-that are still to come are dropped as they arrive, except one that arrives
-in the read slot, because the block cannot know the next pixel row's tag
-before its first beat. That row is read by the next pixel row, which is
-zeroed. With the rows of one head, at most B/2 further pixel rows, rounded
-up, are zeroed while the late calibration rows pass, at any calibration lead
-from the minimum lead (section 6.4) to two rows ahead, and the rows after
-them are computed. The pixel stream waits for its slots meanwhile, and the
-calibration stream waits only for a slot that a later pixel row end
-releases.
+are zeroed after the B rows without records.
+
+A burst of B lost pixel rows leaves slots whose pixel rows have passed. The
+first pixel row after the burst reads one of them and is zeroed, and at its
+end releases them. The calibration rows of the lost rows that are still to
+come are dropped as they arrive in another slot than R, and one that
+arrives in R is stepped over once the calibration row after it is taken.
+When the calibration stream leaves a gap after such a row, or that row and
+two dropped rows take all three slots, the next pixel row reads it and is
+zeroed. With the rows of one head, at most B/2 pixel rows after the burst,
+rounded up, are zeroed, at any calibration lead from the minimum lead
+(section 6.4) to two rows ahead, and the rows after them are computed. For
+bursts of 1 to 8 rows the bench zeroes 1, 1, 1, 1, 2, 2, 3 and 3 rows with
+calibration offered 258, 400 or 512 cycles before each pixel row's nominal
+start, and 1, 1, 1, 2, 2, 3, 3 and 4 rows with a source that sends each
+calibration row once the pixel row before it, or a later one, has started
+(bench test lost_bursts). With the rows of eight heads in turn, bursts of
+3, 4 and 12 lost rows zero 4, 7 and 8 rows at those leads
+(lost_bursts_heads), since a late calibration row of a head passes only
+once that head's next pixel row has started. The pixel stream waits for its
+slots meanwhile.
 
 After core_rst_n in mid-row on both streams, the rest of the pixel row in
 progress and every pixel row whose calibration row had started before the
@@ -298,8 +313,13 @@ calibration rows stop too, and a slot of a head whose pixel rows never come
 is released only at the third row end that keeps it. Row numbers of a head
 that go back by fewer than 1024 rows, as at a frame that restarts after a
 few rows, break the order: rows of the new frame can be taken for passed
-rows and cost further rows, and a calibration source that paces its rows
-by the pixel rows can then wait for a pixel row that waits for it.
+rows and cost further rows. The pixel stream waits only for a read slot
+that fills, for a later calibration row that fills behind a read slot whose
+row is behind, or for a calibration row when no slot is taken, so a row
+taken for passed does not leave waiting a calibration source that sends
+each row once the pixel row before it has started. Such a source stops
+both streams only when one of its calibration rows is lost, since that
+row's pixel row then has no slot to read.
 
 Releases 1.0 to 1.6 release R only when R or a later slot carries T, and
 lock after two lost pixel rows with calibration one row ahead, or three at
@@ -346,7 +366,8 @@ With a credit to spare, once the next row's slot is full and its set issued
 (section 7), the next row's first beat is accepted at the edge after the
 later of the previous row's last beat L and f+3, where f is the edge of the
 previous row's first beat. This holds for rows of every length, after a kept
-slot and after a release of several slots.
+slot and after a release of several slots. After a pixel row whose tag
+differs from its slot's, the first beat can come up to two cycles later.
 
 6.2 Credits
 -----------
@@ -1127,13 +1148,13 @@ Every other function, port, register and the ID (0x464C0102) are those of
 the release repaired. Each repaired release is a new layout in its release's
 outline, pins and settings, and starts at the utilization below (cells as
 scan twins and SRAMs over the core; the floorplan check, which counts the
-tap cells too, reads 64.7%, 65.2% and 64.0%).
+tap cells too, reads 65.1%, 65.3% and 64.0%).
 
 =========  ==================  ===========================  =====================
 Release    Repairs             Outline (die)                Start utilization
 =========  ==================  ===========================  =====================
-1.4.1      1.4 (main line)     414.126 x 71.280 um          64.3%
-1.5.1      1.5                 414.126 x 71.280 um          64.8%
+1.4.1      1.4 (main line)     414.126 x 71.280 um          64.7%
+1.5.1      1.5                 414.126 x 71.280 um          64.9%
 1.6.1      1.6 (derivative)    244.026 x 120.960 um         63.6%
 =========  ==================  ===========================  =====================
 

@@ -6,9 +6,9 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Release 1.5.1 keeps the slot's outline, so its netlist starts at 64.8%
+# Release 1.5.1 keeps the slot's outline, so its netlist starts at 64.9%
 # there. The floorplan check holds the start to this figure.
-set core_utilization   0.648
+set core_utilization   0.649
 
 # ----------------------------------------------------------------------------
 # Scan chains
