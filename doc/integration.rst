@@ -86,19 +86,19 @@ slack.
 Release      Corner  core_clk to cfg_clk    cfg_clk to core_clk    cfg_clk at the pin may be
                      setup / hold           setup / hold
 ===========  ======  =====================  =====================  ==============================
-1.4.1        SS      +70.8 / +35.9          +11.9 / +54.4          54.4 early to 11.9 late
-1.4.1        FF      +166.9 / +21.2         +155.9 / +18.3         18.3 early to 21.2 late
-1.5.1        SS      +32.5 / +56.6          +18.3 / +40.3          32.5 early to 18.3 late
-1.5.1        FF      +149.7 / +25.9         +144.7 / +14.7         14.7 early to 25.9 late
-1.6.1        SS      +33.5 / +55.9          +19.4 / +35.3          33.5 early to 19.4 late
-1.6.1        FF      +184.4 / +16.2         +161.0 / +13.1         13.1 early to 16.2 late
+1.4.1        SS      +92.8 / +42.5          +14.1 / +59.9          59.9 early to 14.1 late
+1.4.1        FF      +162.9 / +27.4         +158.5 / +21.0         21.0 early to 27.4 late
+1.5.1        SS      +28.6 / +55.9          +21.9 / +53.9          28.6 early to 21.9 late
+1.5.1        FF      +149.8 / +28.8         +150.9 / +14.0         14.0 early to 28.8 late
+1.6.1        SS      +38.5 / +29.8          +20.5 / +30.8          30.8 early to 20.5 late
+1.6.1        FF      +200.3 / +10.4         +155.5 / +16.2         16.2 early to 10.4 late
 ===========  ======  =====================  =====================  ==============================
 
 A top level must keep the offset inside the narrower of the two corners'
-windows: 18.3 ps early to 11.9 ps late for release 1.4.1, 14.7 ps early to
-18.3 ps late for release 1.5.1 and 13.1 ps early to 16.2 ps late for
+windows: 21.0 ps early to 14.1 ps late for release 1.4.1, 14.0 ps early to
+21.9 ps late for release 1.5.1 and 16.2 ps early to 10.4 ps late for
 release 1.6.1. The figures are the flow's timer on the final layout and its
-own extraction (layouts rp-04, rp-07 and rp-08, run record rp-01),
+own extraction (layouts rp-12, rp-10 and rp-11, run record rp-09),
 which read within a few ps of sign-off's near the worst ends (run records
 gp-01 and m128-01); the frozen releases' windows were not computed.
 
@@ -948,10 +948,14 @@ names of section 9.
 
 A top level that gives the block bursts of lost pixel rows gets its rows
 computed again after them (specification, section 5.3): with the rows of
-one head, at most half the burst, rounded up, more pixel rows are zeroed,
-and the calibration stream is never held for good. Releases 1.0 to 1.6 stop
-both streams for good after two lost pixel rows with calibration one row
-ahead, or three at any lead, until core_rst_n. A top level that stops a
+one head, at most half the burst, rounded up, pixel rows are zeroed after
+it, from the minimum lead to two rows ahead, and the calibration stream is
+never held for good. For bursts of 1 to 8 rows the bench zeroes 1, 1, 1,
+1, 2, 2, 3 and 3 rows at fixed leads and 1, 1, 1, 2, 2, 3, 3 and 4 with a
+calibration source that waits for the pixel row before each row; with the
+rows of eight heads in turn, bursts of 3, 4 and 12 zero 4, 7 and 8 rows.
+Releases 1.0 to 1.6 stop both streams for good after two lost pixel rows
+with calibration one row ahead, or three at any lead, until core_rst_n. A top level that stops a
 head's pixel rows should stop its calibration rows too, since each
 calibration row of that head costs the pixel row that reads it.
 

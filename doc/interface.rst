@@ -57,6 +57,13 @@ empty slot to go to. With calibration one row ahead, a calibration row can
 start in the cycle after the previous one ends. Calibration may run up to
 two rows ahead of the pixel row being read.
 
+A pixel row starts only on a full slot (section 2.2), so a calibration
+source must not wait for a pixel row whose own calibration row it has not
+sent. A source that sends each calibration row once the pixel row before
+it has started, and loses a calibration row, is outside the interface: the
+pixel row of the lost row waits for a slot and the source waits for that
+pixel row, until core_rst_n.
+
 2.4 Results of framing errors
 -----------------------------
 

@@ -319,7 +319,8 @@ row is behind, or for a calibration row when no slot is taken, so a row
 taken for passed does not leave waiting a calibration source that sends
 each row once the pixel row before it has started. Such a source stops
 both streams only when one of its calibration rows is lost, since that
-row's pixel row then has no slot to read.
+row's pixel row then has no slot to read; the interface specification,
+section 2.3, names that source as outside the interface.
 
 Releases 1.0 to 1.6 release R only when R or a later slot carries T, and
 lock after two lost pixel rows with calibration one row ahead, or three at

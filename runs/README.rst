@@ -1207,6 +1207,86 @@ in this folder, named after the run.
      - 0
      - -
      - rp-01.rst
+   * - rp-09
+     - 3a2e5f1
+     - 1.4.1 final, the read slot's step, placed from scratch: -1.73 ps at placement, which CI holds to zero (ci-27)
+     - +11.1
+     - 0
+     - +8.1
+     - 6 edges
+     - 0
+     - -
+     - rp-09.rst
+   * - rp-10
+     - 3a2e5f1
+     - 1.5.1 final (record), the read slot's step
+     - +13.3
+     - 0
+     - +3.2
+     - 6 edges
+     - 0
+     - -
+     - rp-09.rst
+   * - rp-11
+     - 3a2e5f1
+     - 1.6.1 final (record), the read slot's step
+     - +17.3
+     - 0
+     - +3.1
+     - 33 edges
+     - 0
+     - -
+     - rp-09.rst
+   * - rp-09a
+     - 3a2e5f1
+     - 1.4.1 placement trial, setup margin 5 ps at placement: -1.44 ps
+     - -1.4
+     - -
+     - +0.1
+     - -
+     - -
+     - -
+     - rp-09.rst
+   * - rp-09b
+     - 3a2e5f1
+     - 1.4.1 placement trial, four rounds of end swaps: -1.73 ps
+     - -1.7
+     - -
+     - +0.2
+     - -
+     - -
+     - -
+     - rp-09.rst
+   * - rp-12
+     - 3a2e5f1
+     - 1.4.1 final (record), placed from release 1.3's registers: +11.0 ps at placement
+     - +10.8
+     - 0
+     - +8.1
+     - 5 edges
+     - 0
+     - -
+     - rp-09.rst
+   * - ci-27
+     - 40acf8f
+     - CI on a fresh clone, empty HOME: failed on the burst tests' FIGURE lines (bench) and rp-09's placement slack; mutants passed with 3 survivors
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-09.rst
+   * - tg-r161-04
+     - 3a2e5f1
+     - target scripts of 1.6.1 on rp-11 in the working checkout, every script run: full-load cell power 45.83 mW, idle 9.8%, one beat in four 35.4%, reach and floorplan check passed; leakage 0.1065 mW failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-09.rst
 
 WNS and hold are the flow's own reports for layout runs and sign-off's
 figures (worst over both modes and corners) for sign-off runs. Area is the
