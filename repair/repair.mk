@@ -11,16 +11,16 @@ REPAIR_RELEASES  := r141 r151 r161
 # with the bench's default case folder set to its own cases, which sign-off
 # reads.
 # Releases 1.5 and 1.6 share release 1.5's clock-gated row controller, so
-# they take the second RTL patch. Every layout starts from the registers of
-# its frozen release's placement (the SEED step builds it; release 1.4 has
-# release 1.3's placement), since those layouts close paths that a
-# placement from scratch can miss.
+# they take the second RTL patch. Their layouts start from the registers of
+# their frozen release's placement (the SEED step builds it), since those
+# layouts close port paths that a placement from scratch can miss. Release
+# 1.4.1 is placed from scratch: placed from release 1.3's registers its
+# tree took idle over its target (run record rp-09, section 3).
 r141_BUILD    := build/r141
 r141_NAME     := 1.4.1
 r141_FROM     := $(ECO2_SRC)
 r141_PATCHES  := $(REPAIR_RTL) $(REPAIR_CHECKS)
 r141_UPSTREAM := $(ECO_PATCHES) $(ECO2_PATCHES)
-r141_SEED     := base-place
 
 r151_BUILD    := build/r151
 r151_NAME     := 1.5.1
@@ -49,7 +49,7 @@ r141_VARS = BUILD=$(r141_BUILD) DESIGN_JSON=repair/design_1.4.1.json FUNC_SDC=$(
             RELEASE_SETTINGS="$(BASE_SETTINGS) repair/start_1.4.1.tcl" RELEASE_FILES=$(BASE_KIT) \
             FLOORPLAN_EXTRA=grade/slot_pins.tcl \
             SYNTH_FIGURES="$(GRADE_SYNTH_FIGURES)" SYNTH_EXTRA_DONT_USE="$(GRADE_SYNTH_DONT_USE)" \
-            PNR_THREADS=$(r141_THREADS) PLACE_SEED=$(BASE_BUILD)/placed.def
+            PNR_THREADS=$(r141_THREADS)
 
 r151_VARS = BUILD=$(r151_BUILD) DESIGN_JSON=repair/design_1.5.1.json FUNC_SDC=$(BASE_SDC) \
             RELEASE_SETTINGS="$(POWER_SETTINGS) repair/settings_1.5.1.tcl" RELEASE_FILES=$(BASE_KIT) \
