@@ -405,9 +405,10 @@ ci-slack: ci-flow
 	@python3 scripts/check_slack.py place build/r141/reports/place_timing.rpt tb/pending
 	@python3 scripts/check_slack.py final build/r141/reports/final_timing.rpt tb/pending
 
-# The slack check must fail on a report with a negative setup slack
+# The slack check must fail on a report with a negative setup slack, with
+# no pending list, since tb/pending may list the main line's own miss
 check-slack-bad:
-	@if python3 scripts/check_slack.py place tests/cases/slack_negative/place_timing.rpt tb/pending; then \
+	@if python3 scripts/check_slack.py place tests/cases/slack_negative/place_timing.rpt /dev/null; then \
 	  echo "check-slack-bad: a negative slack passed"; exit 1; fi
 	@echo "check-slack-bad: the negative slack was caught"
 
