@@ -86,8 +86,8 @@ slack.
 Release      Corner  core_clk to cfg_clk    cfg_clk to core_clk    cfg_clk at the pin may be
                      setup / hold           setup / hold
 ===========  ======  =====================  =====================  ==============================
-1.4.1        SS      +92.8 / +42.5          +14.1 / +59.9          59.9 early to 14.1 late
-1.4.1        FF      +162.9 / +27.4         +158.5 / +21.0         21.0 early to 27.4 late
+1.4.1        SS      +72.1 / +43.2          +19.0 / +65.7          65.7 early to 19.0 late
+1.4.1        FF      +177.0 / +29.1         +144.1 / +17.6         17.6 early to 29.1 late
 1.5.1        SS      +28.6 / +55.9          +21.9 / +53.9          28.6 early to 21.9 late
 1.5.1        FF      +149.8 / +28.8         +150.9 / +14.0         14.0 early to 28.8 late
 1.6.1        SS      +38.5 / +29.8          +20.5 / +30.8          30.8 early to 20.5 late
@@ -95,10 +95,10 @@ Release      Corner  core_clk to cfg_clk    cfg_clk to core_clk    cfg_clk at th
 ===========  ======  =====================  =====================  ==============================
 
 A top level must keep the offset inside the narrower of the two corners'
-windows: 21.0 ps early to 14.1 ps late for release 1.4.1, 14.0 ps early to
+windows: 17.6 ps early to 19.0 ps late for release 1.4.1, 14.0 ps early to
 21.9 ps late for release 1.5.1 and 16.2 ps early to 10.4 ps late for
 release 1.6.1. The figures are the flow's timer on the final layout and its
-own extraction (layouts rp-12, rp-10 and rp-11, run record rp-09),
+own extraction (layouts rp-09, rp-10 and rp-11, run record rp-09),
 which read within a few ps of sign-off's near the worst ends (run records
 gp-01 and m128-01); the frozen releases' windows were not computed.
 
@@ -966,77 +966,77 @@ sign-off, in ps and mW, with release 1.4's, 1.5's and 1.6's beside them.
    :header-rows: 1
 
    * - Figure
-     - 1.4.1 (rp-04, rel-17)
+     - 1.4.1 (rp-09, rel-21)
      - 1.4 (full-15)
-     - 1.5.1 (rp-07, rel-17)
+     - 1.5.1 (rp-10, rel-20)
      - 1.5 (pw-11, so-power-05)
-     - 1.6.1 (rp-08, rel-18)
+     - 1.6.1 (rp-11, rel-20)
      - 1.6 (m128-01, rel-16)
    * - Sign-off verdict
      - PASS
      - PASS
-     - OPEN on power_mw and its standard cells (so151-03)
+     - OPEN on power_mw, its standard cells and setup (so151-04)
      - OPEN (the same two goals)
-     - OPEN (macro power, power_mw and its standard cells)
+     - OPEN on macro power (so161-04)
      - OPEN (macro power)
    * - Setup at SS / hold at FF, sign-off
-     - +15.0 / +5.4
+     - +14.6 / +4.2
      - +24.1 / +5.3
-     - +19.2 / +2.1
+     - +14.1 / +2.1
      - +19.0 / +2.1
-     - +20.3 / +1.6
+     - +20.2 / +1.7
      - +20.7 / +1.9
    * - power_mw / standard cells in it, sign-off
-     - 83.29 / 47.84
+     - 81.51 / 46.14
      - 82.65 / 47.26
-     - 81.21 / 45.84
+     - 81.21 / 45.83
      - 80.92 / 45.55
-     - 64.22 / 46.39
+     - 62.95 / 45.13
      - 62.83 / 44.99
    * - Standard-cell power at full load, own scripts at TT
-     - 48.52
+     - 46.92
      - 48.01
-     - 46.57
+     - 46.53
      - 46.26
-     - 47.06
+     - 45.83
      - 45.70
    * - One beat in four / idle, of full load
-     - 37.4% / 14.6%
+     - 37.2% / 14.2%
      - 37.2% / 14.3%
-     - 35.2% / 9.2%
+     - 35.4% / 9.8%
      - 35.2% / 9.9%
-     - 35.0% / 9.5%
+     - 35.4% / 9.8%
      - 34.7% / 9.5%
    * - Cells synthesized / cell area (um2)
-     - 53,637 / 10,206
+     - 53,854 / 10,176
      - 52,881 / 10,149
-     - 55,290 / 10,298
+     - 54,377 / 10,268
      - 53,876 / 10,143
-     - 55,345 / 10,372
+     - 54,176 / 10,275
      - 54,139 / 10,195
    * - Wire length (um)
-     - 353,733
+     - 368,393
      - 369,620
-     - 383,790
+     - 376,304
      - 371,305
-     - 375,408
+     - 369,149
      - 365,318
    * - Starting utilization
-     - 64.3%
+     - 64.7%
      - 64.4% (release 1.3's layout)
-     - 64.8%
+     - 64.9%
      - 64.7%
      - 63.6%
      - 63.6%
 
 Sign-off figures are from runs/signoff.csv and each run's report; the
 power by the own scripts is `make check-targets-r141` and so on, at TT on
-the bench's windows. Release 1.5.1's verdict is that of a second sign-off
-of the same layout after its two goals were listed in tb/pending (rel-17
-gave the same figures). Release 1.6.1's full-load cell power is
-1.36 mW above release 1.6's, at the flops' clock pins and data: its layout
-ends with 1,786 flops above the smallest size where release 1.6 has 759,
-grown at the setup repair on global routes (run record rp-01, section 4).
+the bench's windows (tg-r141-03, tg-r151-02 and tg-r161-05). Releases
+1.5.1's and 1.6.1's verdicts are those of a second sign-off of the same
+layouts after their goals were listed in tb/pending (rel-20 gave the same
+figures). Release 1.5.1's setup misses its goal by 0.9 ps on out_tready
+into the output FIFO's clock gates, and its full-load cell power is 0.27
+mW above release 1.5's.
 
 19. Open items
 ==============

@@ -1209,7 +1209,7 @@ in this folder, named after the run.
      - rp-01.rst
    * - rp-09
      - 3a2e5f1
-     - 1.4.1 final, the read slot's step, placed from scratch: -1.73 ps at placement, which CI holds to zero (ci-27)
+     - 1.4.1 final (record), the read slot's step, placed from scratch: -1.73 ps at placement (ci-27), listed in tb/pending
      - +11.1
      - 0
      - +8.1
@@ -1259,7 +1259,7 @@ in this folder, named after the run.
      - rp-09.rst
    * - rp-12
      - 3a2e5f1
-     - 1.4.1 final (record), placed from release 1.3's registers: +11.0 ps at placement
+     - 1.4.1 final, placed from release 1.3's registers: +11.0 ps at placement, idle 16.3% (tg-r141-02)
      - +10.8
      - 0
      - +8.1
@@ -1275,6 +1275,126 @@ in this folder, named after the run.
      - -
      - -
      - -
+     - -
+     - rp-09.rst
+   * - tg-r141-02
+     - 86a7288
+     - target scripts of 1.4.1 on rp-12 in the working checkout: idle 16.3% failed (limit 15%); one beat in four 38.8% of 49.01 mW, reach and floorplan check passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-09.rst
+   * - tg-r141-03
+     - 86a7288
+     - target scripts of 1.4.1 on rp-09 in the working checkout: every script passed; idle 14.2%, one beat in four 37.2% of 46.92 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-09.rst
+   * - ci-28
+     - 86a7288
+     - CI on a fresh clone, empty HOME: passed in 20 minutes beside rel-20; mutants with 2 survivors
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-09.rst
+   * - rel-20
+     - 86a7288
+     - release run of 1.4.1, 1.5.1 and 1.6.1 on a fresh clone: fingerprints and frozen checks passed; 1.4.1 on rp-12 stopped; 1.5.1 SIGNOFF FAIL on its power goals and setup +14.1 ps (goal +15); 1.6.1 SIGNOFF FAIL on its macro goal and two met pending rows
+     - +14.1, +20.2
+     - 0
+     - +2.1, +1.7
+     - -
+     - 0
+     - -
+     - rp-09.rst
+   * - tg-r151-02
+     - 86a7288
+     - target scripts of 1.5.1 on rp-10 in rel-20: idle 9.8%, one beat in four 35.4%, reach and floorplan check passed; full-load cell power 46.53 mW and leakage 0.128 mW failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-09.rst
+   * - tg-r161-05
+     - 86a7288
+     - target scripts of 1.6.1 on rp-11 in rel-20: as tg-r161-04, leakage 0.107 mW failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-09.rst
+   * - ci-29
+     - 7e703e5
+     - CI on a fresh clone, empty HOME: check-slack-bad passed its negative report as open from tb/pending; stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-09.rst
+   * - ci-30
+     - c9ce49b
+     - CI on a fresh clone, empty HOME: passed in 18 minutes beside rel-21 and two sign-offs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-09.rst
+   * - rel-21
+     - 7e703e5
+     - release run of 1.4.1 on a fresh clone: fingerprints matched, SIGNOFF PASS (29)
+     - +14.6
+     - 0
+     - +4.2
+     - -
+     - 0
+     - -
+     - rp-09.rst
+   * - tg-r141-04
+     - 7e703e5
+     - target scripts of 1.4.1 on rp-09 in rel-21: every script passed, idle 14.2%, one beat in four 37.2% of 46.92 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-09.rst
+   * - so151-04
+     - c9ce49b
+     - sign-off of 1.5.1 rp-10 in rel-20's clone with its goals pending: SIGNOFF OPEN (29, record check passed)
+     - +14.1
+     - 0
+     - +2.1
+     - -
+     - 0
+     - -
+     - rp-09.rst
+   * - so161-04
+     - c9ce49b
+     - sign-off of 1.6.1 rp-11 in rel-20's clone with its goal pending: SIGNOFF OPEN (29, record check passed)
+     - +20.2
+     - 0
+     - +1.7
+     - -
+     - 0
      - -
      - rp-09.rst
    * - tg-r161-04
@@ -1353,4 +1473,13 @@ and tg-r161-02 the same scripts on the same layout in the working
 checkout, after its pins were taken from
 release 1.6; its clone was moved on to 8f89044, which changes tb/pending
 alone, before its sign-off began. so151-03 ran release 1.5.1's sign-off
-again on rel-17's layout with its two goals listed.
+again on rel-17's layout with its two goals listed. rp-09 to rp-12 are the layouts with the read
+slot's step (record rp-09): rp-09 (release 1.4.1), rp-10 and rp-11 are the
+record layouts, rp-09a and rp-09b placement trials of release 1.4.1 in
+folders of their own, and rp-12 its placement from release 1.3's
+registers, set aside for its idle. ci-27 to ci-30 are CI runs on fresh
+clones, rel-20 the release run of the three releases and rel-21 that of
+release 1.4.1 on rp-09, with tg-r141-04, tg-r151-02 and tg-r161-05 their
+target scripts; so151-04 and so161-04 ran the sign-offs of releases 1.5.1
+and 1.6.1 again in rel-20's clone with the tb/pending that the next
+commit holds, which lists what each misses.

@@ -111,22 +111,28 @@ margin of 5 ps at placement read -1.44 ps, and four rounds of end swaps
 to a faster Vt read -1.73 ps. Placed from release 1.3's registers, whose
 layout release 1.4 keeps, as releases 1.5.1 and 1.6.1 are placed from
 their frozen releases', the same netlist read +11.0 ps at placement
-(rp-12), and the rule now builds it so (`r141_SEED`). The flow's worst
-setup at SS and hold at FF by stage, in ps:
+(rp-12), but its own target scripts read idle 16.3% of 49.01 mW at full
+load against the requirements' 15% (tg-r141-02): its tree clocks 4.50 mW
+at idle, where rp-09's clocks 3.29 mW, and rp-09 reads idle 14.2%, one
+beat in four 37.2% and 46.92 mW at full load, every script passing
+(tg-r141-03). rp-09 is therefore release 1.4.1's record layout, and its
+placement miss stands in tb/pending (`place_setup_slack`), which the
+slack check prints as open. The flow's worst setup at SS and hold at FF by
+stage, in ps:
 
 ====================  ==============  ==============  ==============  ==============
-Stage                 1.4.1 (rp-12)   1.4.1 (rp-09)   1.5.1 (rp-10)   1.6.1 (rp-11)
+Stage                 1.4.1 (rp-09)   1.4.1 (rp-12)   1.5.1 (rp-10)   1.6.1 (rp-11)
 ====================  ==============  ==============  ==============  ==============
-Placement             +11.0 / 0.2     -1.7 / 0.2      -10.7 / 0.0     -2.0 / 0.2
-Tree                  -30.2 / 3.2     -22.2 / 3.3     -280.0 / 2.9    +0.6 / 3.3
-Global route          +0.5 / 2.3      +4.9 / 2.2      +1.0 / 2.3      +2.0 / 2.3
-Detailed route        +2.2 / 0.9      +5.8 / 0.2      +9.7 / -2.8     +5.1 / -0.9
-Routed repair         +10.8 / 8.1     +11.1 / 8.1     +14.8 / 3.1     +18.5 / 3.0
+Placement             -1.7 / 0.2      +11.0 / 0.2     -10.7 / 0.0     -2.0 / 0.2
+Tree                  -22.2 / 3.3     -30.2 / 3.2     -280.0 / 2.9    +0.6 / 3.3
+Global route          +4.9 / 2.2      +0.5 / 2.3      +1.0 / 2.3      +2.0 / 2.3
+Detailed route        +5.8 / 0.2      +2.2 / 0.9      +9.7 / -2.8     +5.1 / -0.9
+Routed repair         +11.1 / 8.1     +10.8 / 8.1     +14.8 / 3.1     +18.5 / 3.0
 Recovery              -               -               +14.0 / 3.2     +17.3 / 3.1
-Final                 +10.8 / 8.1     +11.1 / 8.1     +13.3 / 3.2     +17.3 / 3.1
+Final                 +11.1 / 8.1     +10.8 / 8.1     +13.3 / 3.2     +17.3 / 3.1
 ====================  ==============  ==============  ==============  ==============
 
-Global routing left overflow on 5, 6, 6 and 33 gcell edges, none short of
+Global routing left overflow on 6, 5, 6 and 33 gcell edges, none short of
 tracks, and detailed routing and the recoveries' routing left no
 violation. The placement stage of releases 1.5.1 and 1.6.1 is not held to
 zero; they are placed in CI for the early checks and the floorplan check. The tree stage's setup figures are before the routed repair, as
@@ -136,24 +142,64 @@ twins and SRAMs over the core), against 64.3%, 64.8% and 63.6% for rp-04,
 rp-07 and rp-08; the floorplan checks, which count the tap cells and hold
 each start to its release's figure within 1.5 points, read 65.1%, 65.3%
 and 64.0% and passed. The pictures doc/images/fayette_lin_141.png, _151.png
-and _161.png are drawn from rp-12, rp-10 and rp-11 (`make repair-docs`).
+and _161.png are drawn from rp-09, rp-10 and rp-11 (`make repair-docs`).
 
-The record layouts' sums, rp-12, rp-10 and rp-11, are in
+The record layouts' sums, rp-09, rp-10 and rp-11, are in
 repair/release-1.4.1.sha256, -1.5.1.sha256 and -1.6.1.sha256. The record layouts of the rule before this step, rp-04,
 rp-07 and rp-08, are rebuilt by commit 704e173.
 
 4. Sign-off
 ===========
 
-SIGNOFF_RESULTS
+Release run rel-20 (a fresh clone of 86a7288, empty build folder: `make
+ci-sources`, `make -j3 base-final power-final m128-final`, `make -j3
+signoff-1.4.1 signoff-1.5.1 signoff-1.6.1 SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=5`) rebuilt every layout equal to its sums and passed every
+frozen check. Its sign-off of release 1.4.1 on rp-12 was stopped when
+rp-12 was set aside (section 3). Release run rel-21 (a fresh clone of
+7e703e5: `make ci-sources`, `make base-final`, `make signoff-1.4.1
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=5`) signed off rp-09. The verdicts,
+with the own target scripts that make ran after each, every one of them:
+
+* 1.4.1 (rp-09, rel-21): SIGNOFF PASS, 29 checks passed; setup +14.6 ps
+  at SS, hold +4.2 ps at FF, power_mw 81.51 mW (46.14 mW in standard
+  cells). Target scripts (tg-r141-04) all passed: idle 14.2% and one beat
+  in four 37.2% of 46.92 mW at full load, the reach of the spares and the
+  floorplan check.
+* 1.5.1 (rp-10, rel-20): SIGNOFF FAIL, 28 checks passed, goals 3 of 6:
+  power_mw 81.21 mW (goal 77.8) and its standard cells 45.83 mW (goal
+  42.5), open since release 1.5, and setup +14.1 ps against the goal of
+  +15 ps, on out_tready into the output FIFO's clock gates at SS; hold
+  +2.1 ps. Target scripts (tg-r151-02): idle 9.8% and one beat in four
+  35.4% passed; full-load cell power 46.53 mW against 46.26 mW and the
+  standard-cell leakage at TT, 0.128 mW against 0.10 mW (0.105 mW in SLVT
+  cells), failed; reach and floorplan check passed.
+* 1.6.1 (rp-11, rel-20): SIGNOFF FAIL, 28 checks passed: macro_power_mw
+  17.82 mW against 17.7 mW, as in release 1.6, and the rows of tb/pending
+  for power_mw and its standard cells had nothing under them: 62.95 mW
+  (goal 63.24) and 45.13 mW (goal 45.55). Setup +20.2 ps, hold +1.7 ps.
+  Target scripts (tg-r161-05): idle 9.8%, one beat in four 35.4% and
+  full-load cell power 45.83 mW against 46.26 mW passed; the standard-cell
+  leakage, 0.107 mW against 0.10 mW, failed.
+
+With tb/pending listing the goals that each misses (release 1.5.1's setup
+goal added, release 1.6.1's two met goals taken out), sign-off of the same
+layouts in rel-20's clone, without `--record`, gave SIGNOFF OPEN with 29 checks passed (so151-04) and
+SIGNOFF OPEN with 29 checks passed (so161-04), their record checks among them.
+
+Release 1.6.1's standard cells read 1.26 mW less than on rp-08 (46.39
+mW). Its flops above the smallest size are 1,839 against rp-08's 1,786,
+so the drop does not come from fewer upsized flops; its cause was not
+traced.
 
 5. Checks of CI on the new RTL
 ==============================
 
 CI on a fresh clone of 40acf8f (ci-27) failed on two counts, both mended
-in 86a7288: sign-off's bench check stopped on the burst tests' lines,
-which began with FIGURE but did not have a name and one number, and the
-main line's placement read -1.73 ps (section 3). Its mutant check passed
+in 86a7288 and 7e703e5: sign-off's bench check stopped on the burst
+tests' lines, which began with FIGURE but did not have a name and one
+number, and the main line's placement read -1.73 ps (section 3), now
+listed as open. Its mutant check passed
 with three survivors: the ready copy of lane pair 2 held high, known
 since release 1.1; the read slot's release at a row end (hit_read) stuck
 at 0, which the step between rows covered whenever a later calibration
