@@ -309,7 +309,8 @@ MAIN_CFG      := signoff/fayette_lin_141.toml
 .PHONY: ci-slack check-slack-bad
 
 # CI holds the main line, release 1.4.1: its function with coverage and
-# mutants, its full layout with the equivalence proof, the early, layout,
+# mutants, its layout before the change and its changed layout, each with
+# the equivalence proof, the early, layout,
 # floorplan and slack checks, and the placed layouts of releases 1.5.1 and
 # 1.6.1 under the early and floorplan checks; then the function of every
 # release's patched sources. The patched copies are made first, one at a
@@ -325,6 +326,9 @@ ci-sources:
 	@$(MAKE) --no-print-directory r141-src
 	@$(MAKE) --no-print-directory r151-src
 	@$(MAKE) --no-print-directory r161-src
+	@$(MAKE) --no-print-directory r141e-src
+	@$(MAKE) --no-print-directory r151e-src
+	@$(MAKE) --no-print-directory r161e-src
 	@$(MAKE) --no-print-directory $(CELL_MODELS)
 
 ci-parts: ci-model ci-function bench-random-init ci-flow ci-layout ci-slack ci-floorplan ci-placed-151 ci-placed-161 \
@@ -375,11 +379,13 @@ signoff-1.0: final views
 	@$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin; \
 	  status=$$?; $(MAKE) check-targets || exit 1; exit $$status
 
-# The main line runs to the routed, filled layout, whose netlist is proved
-# equal to the RTL
+# The main line runs to the routed, filled layout before the change and
+# through the change, and both netlists are proved equal to their RTL
 ci-flow:
 	@$(MAKE) --no-print-directory r141-final
 	@$(MAKE) --no-print-directory r141-equiv
+	@$(MAKE) --no-print-directory r141e-final
+	@$(MAKE) --no-print-directory r141e-equiv
 
 # Placement, macros, supplies and routing of the final layout, router
 # markers included
@@ -403,7 +409,7 @@ ci-placed-161:
 # Hold may still miss after detailed routing: the eco stage repairs it
 ci-slack: ci-flow
 	@python3 scripts/check_slack.py place build/r141/reports/place_timing.rpt tb/pending
-	@python3 scripts/check_slack.py final build/r141/reports/final_timing.rpt tb/pending
+	@python3 scripts/check_slack.py final build/r141e/reports/final_timing.rpt tb/pending
 
 # The slack check must fail on a report with a negative setup slack, with
 # no pending list, since tb/pending may list the main line's own miss

@@ -524,6 +524,8 @@ class Eco:
         self.refuted = 0
         self.places = {}         # new cell -> anchor
         self.sources = {}        # copied cell -> its cell in the new netlist
+        self.proof_memo = {}
+        self.prove_pattern = re.compile(args.prove) if args.prove else None
 
     # ---------------------------------------------------------------- changed points
     def compare(self):
@@ -540,8 +542,13 @@ class Eco:
                 old_net = old_pins.get(pin)
                 if old_net is None or self.new_values.of(net) != self.old_values.of(old_net):
                     changed.append((name, pin))
+                elif self.needs_proof(net) and not self.same_function(net, old_net):
+                    changed.append((name, pin))
+        layout_only = re.compile(self.args.layout_only) if self.args.layout_only else None
         for name, (master, _) in sorted(self.old.cells.items()):
             if cell_class(master) in ("flop", "gate", "macro") and name not in self.new.cells:
+                if layout_only and layout_only.match(name):
+                    continue
                 removed.append(name)
         for name, (master, _) in self.new.cells.items():
             if cell_class(master) == "macro" and name not in self.old.cells:
@@ -552,7 +559,36 @@ class Eco:
                 continue
             if direction == "output" and self.new_values.of(port) != self.old_values.of(port):
                 raise SystemExit(f"output {port} changes: not handled by this ECO")
+            if direction == "output" and self.needs_proof(port) and not self.same_function(port, port):
+                raise SystemExit(f"output {port} changes: not handled by this ECO")
         return changed, added, removed
+
+    def needs_proof(self, net):
+        """True if the net's cone in the new netlist holds a cell named by --prove."""
+        if not self.args.prove:
+            return False
+        if net in self.proof_memo:
+            return self.proof_memo[net]
+        self.proof_memo[net] = False
+        driver = self.new.drivers.get(net)
+        result = False
+        if driver is not None and driver[0]:
+            cell = driver[0]
+            result = bool(self.prove_pattern.match(cell))
+            if not result and cell_class(self.new.cells[cell][0]) == "logic":
+                result = any(self.needs_proof(other) for other in self.new.inputs(cell).values())
+        self.proof_memo[net] = result
+        return result
+
+    def same_function(self, net, old_net):
+        # A difference that few vectors reach can hide from simulation, so
+        # cones through the changed logic are compared by proof as well
+        try:
+            return proved_equal(self.functions, self.new, net, self.old, old_net, self.args.out)
+        except (AttributeError, TypeError):
+            # a cone that folds to a constant on either side has no miter
+            new_value, old_value = self.new_values.of(net), self.old_values.of(old_net)
+            return new_value == old_value and new_value in (0, self.new_values.mask)
 
     # ---------------------------------------------------------------- database nets
     def old_net_in_layout(self, net):
@@ -599,7 +635,7 @@ class Eco:
 
     # ---------------------------------------------------------------- cone copy
     def fresh_net(self):
-        name = f"eco1_net_{len(self.new_nets)}"
+        name = f"{self.args.prefix}net_{len(self.new_nets)}"
         self.new_nets.append(name)
         return name
 
@@ -638,7 +674,7 @@ class Eco:
                 else:
                     raise SystemExit(f"{cell} is neither in the layout nor new")
             else:
-                copy = f"eco1_cell_{len(self.new_cells)}"
+                copy = f"{self.args.prefix}cell_{len(self.new_cells)}"
                 self.new_cells[copy] = master
                 self.sources[copy] = cell
                 self.places[copy] = anchor
@@ -957,7 +993,7 @@ class Eco:
             file.write("\n".join(lines) + "\n")
 
         with open(f"{out}/scan_chains.txt", "w") as file:
-            file.write("# scan chains of fayette_lin after the release 1.1 ECO: chain position clock instance\n")
+            file.write(f"# scan chains of fayette_lin after the release {self.args.release} ECO: chain position clock instance\n")
             file.write("# scan_in[chain] feeds position 0, the last position drives scan_out[chain];\n")
             file.write("# every flop shifts through QN, so each one inverts the bit\n")
             for chain in sorted(chains):
@@ -994,6 +1030,14 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    # Later releases: names of the new cells and nets, the release that the
+    # chain list names, and layout cells (spares) that no netlist holds
+    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--release", default="1.1")
+    parser.add_argument("--layout-only", default="", metavar="REGEX")
+    # Compare points whose cone holds cells of these names (a changed unit's
+    # logic and registers) are proved as well as simulated
+    parser.add_argument("--prove", default="", metavar="REGEX")
     args = parser.parse_args()
     Eco(args).run()
 

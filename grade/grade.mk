@@ -71,7 +71,8 @@ grade-fingerprint-check: grade-final
 fingerprints-1.3: eco1-start-check grade-fingerprint-check base-fingerprint-check
 fingerprints-1.5: fingerprints-1.3 power-fingerprint-check
 fingerprints-1.6: fingerprints-1.5 m128-fingerprint-check
-fingerprints: fingerprints-1.6 r141-fingerprint-check r151-fingerprint-check r161-fingerprint-check
+fingerprints: fingerprints-1.6 r141-fingerprint-check r151-fingerprint-check r161-fingerprint-check \
+              r141e-fingerprint-check r151e-fingerprint-check r161e-fingerprint-check
 
 # The frozen check compares the slot with release 1.0's rebuilt layout
 signoff-1.2: grade-views grade-equiv eco1-start-check

@@ -5,10 +5,17 @@
 REPAIR_FUNC_BUILD ?= build/repair_func
 REPAIR_BENCH_JOBS ?= 6
 REPAIR_LOST_TESTS := lost_rows_min lost_rows_one lost_rows_two lost_bursts lost_bursts_heads
+REPAIR_DROP_TESTS := one_beat_rows
 
 r141_DESIGN := repair/design_1.4.1.json
 r151_DESIGN := repair/design_1.5.1.json
 r161_DESIGN := repair/design_1.6.1.json
+
+# The RTL of each layout before the change, which keeps a one-beat row that
+# should be dropped: the drop test must fail on it by a result
+r141_LAYOUT := repair/layout_1.4.1.json
+r151_LAYOUT := repair/layout_1.5.1.json
+r161_LAYOUT := repair/layout_1.6.1.json
 
 # The frozen release of each, whose RTL carries the old release rule
 r141_FROZEN := eco2/design.json
@@ -30,6 +37,7 @@ r161_MACRO_MODEL := $(M128_MODEL)
 REPAIR_FUNC_TARGETS := $(addprefix repair-bench-,$(REPAIR_RELEASES)) $(addprefix repair-model-,$(REPAIR_RELEASES)) \
                        $(addprefix repair-lost-rows-before-,$(REPAIR_RELEASES)) repair-bench repair-lost-rows-before \
                        $(addprefix repair-bursts-unmended-,$(REPAIR_RELEASES)) repair-bursts-unmended \
+                       $(addprefix repair-drop-before-,$(REPAIR_RELEASES)) repair-drop-before \
                        repair-model ci-repair-function
 
 .PHONY: $(REPAIR_FUNC_TARGETS)
@@ -87,9 +95,9 @@ define repair_function
 # The design's twelve runs, whose errors run holds the lost-row cases, and
 # those cases alone
 $(1)_TESTS = $$(patsubst +test=%,%,$$(filter +test=%,$$(call repair_json,$$($(1)_DESIGN),["bench"]["plusargs"]))) \
-             $$(REPAIR_LOST_TESTS)
+             $$(REPAIR_LOST_TESTS) $$(REPAIR_DROP_TESTS)
 
-repair-bench-$(1): $(1)-src $$(CELL_MODELS)
+repair-bench-$(1): $(1)e-src $$(CELL_MODELS)
 	$$(call repair_copy,$$(REPAIR_FUNC_BUILD)/$(1),$$($(1)_DESIGN),$$($(1)_DESIGN))
 	@echo "$$@: $$(words $$($(1)_TESTS)) runs, $$(REPAIR_BENCH_JOBS) at a time, logs in $$(REPAIR_FUNC_BUILD)/$(1)/logs"
 	$$(call repair_runs,$$($(1)_TESTS),$$(REPAIR_FUNC_BUILD)/$(1),$$($(1)_DESIGN),$$($(1)_DESIGN),$$($(1)_MACRO_MODEL))
@@ -106,7 +114,7 @@ repair-bench-$(1): $(1)-src $$(CELL_MODELS)
 
 # The new tests must lock the frozen release's RTL: each run fails on its
 # watchdog with calibration beats left
-repair-lost-rows-before-$(1): $(1)-src $$(CELL_MODELS)
+repair-lost-rows-before-$(1): $(1)e-src $$(CELL_MODELS)
 	$$(call repair_copy,$$(REPAIR_FUNC_BUILD)/$(1)_before,$$($(1)_FROZEN),$$($(1)_DESIGN))
 	$$(call repair_runs,$$(REPAIR_LOST_TESTS),$$(REPAIR_FUNC_BUILD)/$(1)_before,$$($(1)_FROZEN),$$($(1)_DESIGN),$$($(1)_MACRO_MODEL))
 	@failed=0; \
@@ -125,7 +133,7 @@ repair-lost-rows-before-$(1): $(1)-src $$(CELL_MODELS)
 
 # The burst tests on the repaired RTL taken back by that patch: each run
 # fails on its bound of zeroed rows
-repair-bursts-unmended-$(1): $(1)-src $$(CELL_MODELS)
+repair-bursts-unmended-$(1): $(1)e-src $$(CELL_MODELS)
 	$$(call repair_copy,$$(REPAIR_FUNC_BUILD)/$(1)_unmended,$$($(1)_DESIGN),$$($(1)_DESIGN))
 	@patch -s -p1 -d $$(REPAIR_FUNC_BUILD)/$(1)_unmended < $$($(1)_UNMENDED) \
 	  || { echo "$$@: $$($(1)_UNMENDED) does not apply"; exit 1; }
@@ -144,9 +152,27 @@ repair-bursts-unmended-$(1): $(1)-src $$(CELL_MODELS)
 	done; \
 	[ $$$$failed -eq 0 ]
 
-repair-model-$(1): $(1)-src
+# The drop test on the RTL before the change: it must fail on a result
+repair-drop-before-$(1): $(1)e-src $(1)-src $$(CELL_MODELS)
+	$$(call repair_copy,$$(REPAIR_FUNC_BUILD)/$(1)_drop_before,$$($(1)_LAYOUT),$$($(1)_DESIGN))
+	$$(call repair_runs,$$(REPAIR_DROP_TESTS),$$(REPAIR_FUNC_BUILD)/$(1)_drop_before,$$($(1)_LAYOUT),$$($(1)_DESIGN),$$($(1)_MACRO_MODEL))
+	@failed=0; \
+	for test in $$(REPAIR_DROP_TESTS); do \
+	  log=$$(REPAIR_FUNC_BUILD)/$(1)_drop_before/logs/bench_$$$$test.log; status=$$$$(cat $$$$log.status 2>/dev/null || echo 2); \
+	  line=$$$$(grep -m 1 '^BENCH FAIL' $$$$log 2>/dev/null); \
+	  if $$(call repair_passed,$$$$status,$$$$log); then \
+	    failed=$$$$((failed + 1)); echo "$$@: $$$$test passed on the RTL before the change"; \
+	  elif echo "$$$$line" | grep -q '^BENCH FAIL result [0-9]*: got '; then \
+	    echo "$$@: $$$$test caught, $$$$(echo "$$$$line" | cut -c 1-140)"; \
+	  else \
+	    failed=$$$$((failed + 1)); echo "$$@: $$$$test failed, but not on a result, exit $$$$status: $$$$line"; \
+	  fi; \
+	done; \
+	[ $$$$failed -eq 0 ]
+
+repair-model-$(1): $(1)e-src
 	@mkdir -p $$(REPAIR_FUNC_BUILD)
-	@python3 $$($(1)_BUILD)/src/model/test_model.py > $$(REPAIR_FUNC_BUILD)/model_$(1).log 2>&1 \
+	@python3 $$($(1)e_BUILD)/src/model/test_model.py > $$(REPAIR_FUNC_BUILD)/model_$(1).log 2>&1 \
 	  || { grep FAIL $$(REPAIR_FUNC_BUILD)/model_$(1).log; exit 1; }
 	@echo "$$@: $$$$(tail -n 1 $$(REPAIR_FUNC_BUILD)/model_$(1).log)"
 
@@ -158,5 +184,6 @@ repair-bench: $(addprefix repair-bench-,$(REPAIR_RELEASES))
 repair-lost-rows-before: $(addprefix repair-lost-rows-before-,$(REPAIR_RELEASES))
 repair-model: $(addprefix repair-model-,$(REPAIR_RELEASES))
 repair-bursts-unmended: $(addprefix repair-bursts-unmended-,$(REPAIR_RELEASES))
+repair-drop-before: $(addprefix repair-drop-before-,$(REPAIR_RELEASES))
 
-ci-repair-function: repair-model repair-bench repair-lost-rows-before repair-bursts-unmended
+ci-repair-function: repair-model repair-bench repair-lost-rows-before repair-bursts-unmended repair-drop-before

@@ -4,8 +4,10 @@
 
 REPAIR_RTL       := repair/rtl.patch
 REPAIR_RTL_POWER := repair/rtl_power.patch
+REPAIR_ONE_BEAT  := repair/rtl_one_beat.patch
 REPAIR_CHECKS    := repair/model.patch repair/tb.patch
 REPAIR_RELEASES  := r141 r151 r161
+REPAIR_CHANGES   := r141e r151e r161e
 
 # Each repaired release is its frozen release's patched copy, patched again,
 # with the bench's default case folder set to its own cases, which sign-off
@@ -45,19 +47,22 @@ r141_THREADS ?= 5
 r151_THREADS ?= 5
 r161_THREADS ?= 5
 
-r141_VARS = BUILD=$(r141_BUILD) DESIGN_JSON=repair/design_1.4.1.json FUNC_SDC=$(BASE_SDC) \
+r141_VARS = BUILD=$(r141_BUILD) DESIGN_JSON=repair/layout_1.4.1.json $(r141_FLOW)
+r141_FLOW = FUNC_SDC=$(BASE_SDC) \
             RELEASE_SETTINGS="$(BASE_SETTINGS) repair/start_1.4.1.tcl" RELEASE_FILES=$(BASE_KIT) \
             FLOORPLAN_EXTRA=grade/slot_pins.tcl \
             SYNTH_FIGURES="$(GRADE_SYNTH_FIGURES)" SYNTH_EXTRA_DONT_USE="$(GRADE_SYNTH_DONT_USE)" \
             PNR_THREADS=$(r141_THREADS)
 
-r151_VARS = BUILD=$(r151_BUILD) DESIGN_JSON=repair/design_1.5.1.json FUNC_SDC=$(BASE_SDC) \
+r151_VARS = BUILD=$(r151_BUILD) DESIGN_JSON=repair/layout_1.5.1.json $(r151_FLOW)
+r151_FLOW = FUNC_SDC=$(BASE_SDC) \
             RELEASE_SETTINGS="$(POWER_SETTINGS) repair/settings_1.5.1.tcl" RELEASE_FILES=$(BASE_KIT) \
             FLOORPLAN_EXTRA=grade/slot_pins.tcl \
             SYNTH_FIGURES="$(GRADE_SYNTH_FIGURES)" SYNTH_EXTRA_DONT_USE="$(GRADE_SYNTH_DONT_USE)" \
             PNR_THREADS=$(r151_THREADS) RECOVER=1 PLACE_SEED=$(POWER_BUILD)/placed.def
 
-r161_VARS = BUILD=$(r161_BUILD) DESIGN_JSON=repair/design_1.6.1.json FUNC_SDC=$(BASE_SDC) \
+r161_VARS = BUILD=$(r161_BUILD) DESIGN_JSON=repair/layout_1.6.1.json $(r161_FLOW)
+r161_FLOW = FUNC_SDC=$(BASE_SDC) \
             RELEASE_SETTINGS="$(M128_SETTINGS) repair/settings_1.6.1.tcl" RELEASE_FILES=$(M128_KIT) \
             FLOORPLAN_EXTRA=repair/slot_pins_1.6.tcl \
             SYNTH_FIGURES="$(GRADE_SYNTH_FIGURES)" SYNTH_EXTRA_DONT_USE="$(GRADE_SYNTH_DONT_USE)" \
@@ -66,13 +71,62 @@ r161_VARS = BUILD=$(r161_BUILD) DESIGN_JSON=repair/design_1.6.1.json FUNC_SDC=$(
 
 REPAIR_STEPS := synth floorplan place cts grt route eco recover final views picture check-floorplan check-floorplan-bad
 
+r141_STEPS := $(REPAIR_STEPS)
+r151_STEPS := $(REPAIR_STEPS)
+r161_STEPS := $(REPAIR_STEPS)
+
+# ----------------------------------------------------------------------------
+# Each release's layout: the layout above with the drop of one-beat rows
+# ----------------------------------------------------------------------------
+
+# The RTL with the drop is synthesized again and its changed cones are put
+# into the routed layout above (repair/eco.mk), so the layouts of rp-09,
+# rp-10 and rp-11 are kept but for the change. A stage of each release's
+# own then tunes its thresholds, and release 1.5.1's port paths.
+r141e_BUILD    := build/r141e
+r141e_NAME     := 1.4.1
+r141e_FROM     := $(r141_FROM)
+r141e_PATCHES  := $(REPAIR_RTL) $(REPAIR_ONE_BEAT) $(REPAIR_CHECKS)
+r141e_UPSTREAM := $(r141_UPSTREAM)
+r141e_START    := r141
+
+r151e_BUILD    := build/r151e
+r151e_NAME     := 1.5.1
+r151e_FROM     := $(r151_FROM)
+r151e_PATCHES  := $(REPAIR_RTL_POWER) $(REPAIR_ONE_BEAT) $(REPAIR_CHECKS)
+r151e_UPSTREAM := $(r151_UPSTREAM)
+r151e_START    := r151
+
+r161e_BUILD    := build/r161e
+r161e_NAME     := 1.6.1
+r161e_FROM     := $(r161_FROM)
+r161e_PATCHES  := $(REPAIR_RTL_POWER) $(REPAIR_ONE_BEAT) $(REPAIR_CHECKS)
+r161e_UPSTREAM := $(r161_UPSTREAM)
+r161e_START    := r161
+
+r141e_LAST := tune
+r151e_LAST := tune
+r161e_LAST := tune
+
+$(foreach change,$(REPAIR_CHANGES),$(eval $(change)_VARS = BUILD=$$($(change)_BUILD) \
+  DESIGN_JSON=repair/design_$$($(change)_NAME).json $$($$($(change)_START)_FLOW) \
+  CHANGE_START=$$($$($(change)_START)_BUILD) CHANGE_NAME=$$($(change)_NAME) FINAL_FROM=$$($(change)_LAST)))
+
+# The tune stages read settings of their own
+r141e_VARS += RELEASE_SETTINGS="$(BASE_SETTINGS) repair/start_1.4.1.tcl repair/tune_1.4.1.tcl"
+r151e_VARS += RELEASE_SETTINGS="$(POWER_SETTINGS) repair/settings_1.5.1.tcl repair/tune_1.5.1.tcl"
+r161e_VARS += RELEASE_SETTINGS="$(M128_SETTINGS) repair/settings_1.6.1.tcl repair/tune_1.6.1.tcl"
+
+REPAIR_CHANGE_STEPS := synth plan change tune final views picture
+$(foreach change,$(REPAIR_CHANGES),$(eval $(change)_STEPS := $(REPAIR_CHANGE_STEPS)))
+
 # ----------------------------------------------------------------------------
 # Patched sources and the steps of the one flow
 # ----------------------------------------------------------------------------
 
 define repair_release
 
-.PHONY: $(1)-src $(addprefix $(1)-,$(REPAIR_STEPS))
+.PHONY: $(1)-src $(addprefix $(1)-,$($(1)_STEPS))
 
 # A sub-make in the release's folder takes release 1.0's rules alone
 ifneq ($$(abspath $$(BUILD)),$$(abspath $$($(1)_BUILD)))
@@ -97,29 +151,34 @@ $$($(1)_BUILD)/src/patched: $$($(1)_BUILD)/stamps/src.md5 $$($(1)_FROM)/patched
 
 $(1)-src: $$($(1)_BUILD)/src/patched
 
-$(addprefix $(1)-,$(REPAIR_STEPS)): $(1)-src $$($(1)_SEED)
+$(addprefix $(1)-,$($(1)_STEPS)): $(1)-src $$($(1)_SEED) $$(if $$($(1)_START),$$($(1)_START)-final)
 	@$$(MAKE) --no-print-directory $$(patsubst $(1)-%,%,$$@) $$($(1)_VARS)
 
 endif
 
 endef
 
-$(foreach release,$(REPAIR_RELEASES),$(eval $(call repair_release,$(release))))
+$(foreach release,$(REPAIR_RELEASES) $(REPAIR_CHANGES),$(eval $(call repair_release,$(release))))
 
 # ----------------------------------------------------------------------------
 # Each repaired layout, checked against its record
 # ----------------------------------------------------------------------------
 
-.PHONY: $(addsuffix -fingerprint-check,$(REPAIR_RELEASES)) $(addsuffix -equiv,$(REPAIR_RELEASES))
+.PHONY: $(addsuffix -fingerprint-check,$(REPAIR_RELEASES) $(REPAIR_CHANGES)) $(addsuffix -equiv,$(REPAIR_RELEASES) $(REPAIR_CHANGES))
 
-# The sums are those of each release's record layout (runs/rp-01.rst)
+# The sums are those of each layout before the change (rp-09, rp-10 and
+# rp-11) and of each release's changed layout (run record rp-13)
 $(addsuffix -fingerprint-check,$(REPAIR_RELEASES)): %-fingerprint-check: %-synth %-final
 	@sha256sum -c repair/release-$($*_NAME).sha256 \
+	  || { echo "$@: the rebuilt layout of release $($*_NAME) before the change differs from its record"; exit 1; }
+
+$(addsuffix -fingerprint-check,$(REPAIR_CHANGES)): %-fingerprint-check: %-synth %-final
+	@sha256sum -c repair/change-$($*_NAME).sha256 \
 	  || { echo "$@: the rebuilt release $($*_NAME) layout differs from its record"; exit 1; }
 
 # The final netlist proved equal to the RTL by the project's own check. It
 # follows the views, so that two sub-makes never build in one folder at once.
-$(addsuffix -equiv,$(REPAIR_RELEASES)): %-equiv: %-views
+$(addsuffix -equiv,$(REPAIR_RELEASES) $(REPAIR_CHANGES)): %-equiv: %-views
 	@$(MAKE) --no-print-directory equiv $($*_VARS) EQUIV_NETLIST=$($*_BUILD)/final/$(TOP).v
 
 # ----------------------------------------------------------------------------
@@ -128,76 +187,78 @@ $(addsuffix -equiv,$(REPAIR_RELEASES)): %-equiv: %-views
 
 .PHONY: signoff-1.4.1 signoff-1.5.1 signoff-1.6.1 check-targets-r141 check-targets-r151 check-targets-r161
 
-# The frozen check of each compares the slot with its frozen release's
-# layout, rebuilt and checked by fingerprint first (release 1.3's layout
-# holds release 1.4's pins)
-signoff-1.4.1: r141-fingerprint-check r141-views base-fingerprint-check
+# Each release's layout before the change and after it are rebuilt and
+# checked by fingerprint first, and so is its frozen release's layout, with
+# which the frozen check compares the slot (release 1.3's layout holds
+# release 1.4's pins)
+signoff-1.4.1: r141-fingerprint-check r141e-fingerprint-check r141e-views base-fingerprint-check
 	@$(SIGNOFF) run signoff/fayette_lin_141.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_141; \
 	  status=$$?; $(MAKE) check-targets-r141 || exit 1; exit $$status
 
-signoff-1.5.1: r151-fingerprint-check r151-views power-fingerprint-check
+signoff-1.5.1: r151-fingerprint-check r151e-fingerprint-check r151e-views power-fingerprint-check
 	@$(SIGNOFF) run signoff/fayette_lin_151.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_151; \
 	  status=$$?; $(MAKE) check-targets-r151 || exit 1; exit $$status
 
-signoff-1.6.1: r161-fingerprint-check r161-views m128-fingerprint-check
+signoff-1.6.1: r161-fingerprint-check r161e-fingerprint-check r161e-views m128-fingerprint-check
 	@$(SIGNOFF) run signoff/fayette_lin_161.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_161; \
 	  status=$$?; $(MAKE) check-targets-r161 || exit 1; exit $$status
 
-r141_TARGET_VARS = BUILD=$(r141_BUILD) NETLIST=$(r141_BUILD)/final/$(TOP).v SDC=$(BASE_SDC) FUNC_SDC=$(BASE_SDC) \
-                   TARGETS=$(r141_BUILD)/targets RELEASE_SETTINGS="$(BASE_SETTINGS) repair/start_1.4.1.tcl"
-r151_TARGET_VARS = BUILD=$(r151_BUILD) NETLIST=$(r151_BUILD)/final/$(TOP).v SDC=$(BASE_SDC) FUNC_SDC=$(BASE_SDC) \
-                   TARGETS=$(r151_BUILD)/targets RELEASE_SETTINGS="$(POWER_SETTINGS) repair/settings_1.5.1.tcl"
-r161_TARGET_VARS = BUILD=$(r161_BUILD) NETLIST=$(r161_BUILD)/final/$(TOP).v SDC=$(BASE_SDC) FUNC_SDC=$(BASE_SDC) \
-                   TARGETS=$(r161_BUILD)/targets SRAM_MASTER=$(M128_MACRO) SRAM_MODEL=$(abspath $(M128_MODEL)) \
+r141_TARGET_VARS = BUILD=$(r141e_BUILD) NETLIST=$(r141e_BUILD)/final/$(TOP).v SDC=$(BASE_SDC) FUNC_SDC=$(BASE_SDC) \
+                   TARGETS=$(r141e_BUILD)/targets RELEASE_SETTINGS="$(BASE_SETTINGS) repair/start_1.4.1.tcl"
+r151_TARGET_VARS = BUILD=$(r151e_BUILD) NETLIST=$(r151e_BUILD)/final/$(TOP).v SDC=$(BASE_SDC) FUNC_SDC=$(BASE_SDC) \
+                   TARGETS=$(r151e_BUILD)/targets RELEASE_SETTINGS="$(POWER_SETTINGS) repair/settings_1.5.1.tcl"
+r161_TARGET_VARS = BUILD=$(r161e_BUILD) NETLIST=$(r161e_BUILD)/final/$(TOP).v SDC=$(BASE_SDC) FUNC_SDC=$(BASE_SDC) \
+                   TARGETS=$(r161e_BUILD)/targets SRAM_MASTER=$(M128_MACRO) SRAM_MODEL=$(abspath $(M128_MODEL)) \
                    RELEASE_SETTINGS="$(M128_SETTINGS) repair/settings_1.6.1.tcl"
 
 # Every script of a release runs, a failed one too, and the rule fails at
 # the end with the list of those that failed.
 
 # Release 1.4's targets at 1.6 GHz, the spares' reach and the floorplan check
-check-targets-r141: r141-src
+check-targets-r141: r141e-src
 	@failed=""; \
-	$(MAKE) --no-print-directory check-targets $(r141_TARGET_VARS) BENCH_ROOT=$(abspath $(r141_BUILD)/src) \
+	$(MAKE) --no-print-directory check-targets $(r141_TARGET_VARS) BENCH_ROOT=$(abspath $(r141e_BUILD)/src) \
 	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625 || failed="$$failed check-targets"; \
-	$(MAKE) --no-print-directory base-reach SPARE_DEF=$(r141_BUILD)/final/$(TOP).def BASE_BUILD=$(r141_BUILD) \
+	$(MAKE) --no-print-directory base-reach SPARE_DEF=$(r141e_BUILD)/final/$(TOP).def BASE_BUILD=$(r141e_BUILD) \
 	  || failed="$$failed base-reach"; \
 	$(MAKE) --no-print-directory r141-check-floorplan || failed="$$failed r141-check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; echo "$@: every script passed"
 
 # Release 1.5's targets: as above, the spares' reach with the gates' enables,
 # the standard-cell leakage at TT and the full-load cell power
-check-targets-r151: r151-src
+check-targets-r151: r151e-src
 	@failed=""; \
-	$(MAKE) --no-print-directory check-targets $(r151_TARGET_VARS) BENCH_ROOT=$(abspath $(r151_BUILD)/src) \
+	$(MAKE) --no-print-directory check-targets $(r151_TARGET_VARS) BENCH_ROOT=$(abspath $(r151e_BUILD)/src) \
 	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625 POWER_IDLE_LIMIT=0.10 || failed="$$failed check-targets"; \
-	$(MAKE) --no-print-directory power-reach POWER_SPARE_DEF=$(r151_BUILD)/final/$(TOP).def POWER_BUILD=$(r151_BUILD) \
+	$(MAKE) --no-print-directory power-reach POWER_SPARE_DEF=$(r151e_BUILD)/final/$(TOP).def POWER_BUILD=$(r151e_BUILD) \
 	  || failed="$$failed power-reach"; \
-	$(MAKE) --no-print-directory power-classes $(r151_TARGET_VARS) POWER_CLASSES_OUT=$(r151_BUILD)/targets/power_classes \
+	$(MAKE) --no-print-directory power-classes $(r151_TARGET_VARS) POWER_CLASSES_OUT=$(r151e_BUILD)/targets/power_classes \
 	  || failed="$$failed power-classes"; \
-	python3 power/check_leakage.py $(r151_BUILD)/targets/power_classes/leakage_vt.csv $(POWER_LEAKAGE_MAX) \
+	python3 power/check_leakage.py $(r151e_BUILD)/targets/power_classes/leakage_vt.csv $(POWER_LEAKAGE_MAX) \
 	  || failed="$$failed check_leakage"; \
-	python3 m128/check_cell_power.py $(r151_BUILD)/targets/power_classes/power_classes.csv $(M128_CELL_POWER_MAX) \
+	python3 m128/check_cell_power.py $(r151e_BUILD)/targets/power_classes/power_classes.csv $(M128_CELL_POWER_MAX) \
 	  || failed="$$failed check_cell_power"; \
 	$(MAKE) --no-print-directory r151-check-floorplan || failed="$$failed r151-check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; echo "$@: every script passed"
 
 # Release 1.6's targets
-check-targets-r161: r161-src
+check-targets-r161: r161e-src
 	@failed=""; \
-	$(MAKE) --no-print-directory check-targets $(r161_TARGET_VARS) BENCH_ROOT=$(abspath $(r161_BUILD)/src) \
+	$(MAKE) --no-print-directory check-targets $(r161_TARGET_VARS) BENCH_ROOT=$(abspath $(r161e_BUILD)/src) \
 	  CLOCK_PORT_SPREAD=31.25 POWER_BENCH_ARGS=+period_ns=0.625 POWER_IDLE_LIMIT=0.10 || failed="$$failed check-targets"; \
-	$(MAKE) --no-print-directory m128-reach M128_SPARE_DEF=$(r161_BUILD)/final/$(TOP).def M128_BUILD=$(r161_BUILD) \
+	$(MAKE) --no-print-directory m128-reach M128_SPARE_DEF=$(r161e_BUILD)/final/$(TOP).def M128_BUILD=$(r161e_BUILD) \
 	  || failed="$$failed m128-reach"; \
-	$(MAKE) --no-print-directory power-classes $(r161_TARGET_VARS) POWER_CLASSES_OUT=$(r161_BUILD)/targets/power_classes \
+	$(MAKE) --no-print-directory power-classes $(r161_TARGET_VARS) POWER_CLASSES_OUT=$(r161e_BUILD)/targets/power_classes \
 	  || failed="$$failed power-classes"; \
-	python3 power/check_leakage.py $(r161_BUILD)/targets/power_classes/leakage_vt.csv $(M128_LEAKAGE_MAX) \
+	python3 power/check_leakage.py $(r161e_BUILD)/targets/power_classes/leakage_vt.csv $(M128_LEAKAGE_MAX) \
 	  || failed="$$failed check_leakage"; \
-	python3 m128/check_cell_power.py $(r161_BUILD)/targets/power_classes/power_classes.csv $(M128_CELL_POWER_MAX) \
+	python3 m128/check_cell_power.py $(r161e_BUILD)/targets/power_classes/power_classes.csv $(M128_CELL_POWER_MAX) \
 	  || failed="$$failed check_cell_power"; \
 	$(MAKE) --no-print-directory r161-check-floorplan || failed="$$failed r161-check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; echo "$@: every script passed"
 
 include repair/function.mk
+include repair/eco.mk
 
 # ----------------------------------------------------------------------------
 # Pictures of the repaired layouts
@@ -212,14 +273,14 @@ r161_MACRO_LEF := $(PLATFORM_DIR)/lef/$(M128_MACRO).lef
 # The macros, the lanes in colour, the row controller's cells in black and
 # the clock gates in purple, drawn from the final DEF
 $(addsuffix -rows-picture,$(REPAIR_RELEASES)): %-rows-picture:
-	$(call need,$($*_BUILD)/final/$(TOP).def)
-	@$(PYTHON_EXE) repair/picture.py --def $($*_BUILD)/final/$(TOP).def \
+	$(call need,$($*e_BUILD)/final/$(TOP).def)
+	@$(PYTHON_EXE) repair/picture.py --def $($*e_BUILD)/final/$(TOP).def \
 	  --lef $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $($*_MACRO_LEF) \
-	  --out $($*_BUILD)/final/$(TOP)_rows.png
+	  --out $($*e_BUILD)/final/$(TOP)_rows.png
 
 repair-docs: $(addsuffix -rows-picture,$(REPAIR_RELEASES))
 	@for release in $(REPAIR_RELEASES); do \
-	  cp build/$$release/final/$(TOP)_rows.png doc/images/fayette_lin_$${release#r}.png; \
+	  cp build/$${release}e/final/$(TOP)_rows.png doc/images/fayette_lin_$${release#r}.png; \
 	done
 	@echo "repair-docs: doc/images/fayette_lin_141.png, _151.png, _161.png"
 

@@ -11,7 +11,7 @@ related_clocks = [["core_clk", "cfg_clk"]]
 
 # A trial in another folder is judged with -D layout=FOLDER
 [vars]
-layout = "build/r151"
+layout = "build/r151e"
 
 [files]
 synth = "$layout/synth/fayette_lin.v"

@@ -11,7 +11,7 @@ related_clocks = [["core_clk", "cfg_clk"]]
 
 # A trial in another folder is judged with -D layout=FOLDER
 [vars]
-layout = "build/r161"
+layout = "build/r161e"
 
 [files]
 synth = "$layout/synth/fayette_lin.v"
