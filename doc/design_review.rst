@@ -125,16 +125,18 @@ covers it.
        head's last pixel row, and a read slot kept at three row ends in a
        row is released alone at the third. While rows are out of step, a
        calibration row whose pixel row has started is dropped in another
-       slot than the read slot, and between rows the reader steps over a
+       slot than the read slot, a row of one beat up to the second edge
+       after its beat, and between rows the reader steps over a
        read slot whose row has passed once a later row that is not dropped
        is taken. After a burst of B lost pixel rows of one head at most B/2
        rows, rounded up, are zeroed (1 to 4 for bursts of 1 to 8 in the
-       bench); with eight heads in turn bursts of 3, 4 and 12 zero 4, 7 and
-       8. Releases 1.0 to 1.6 released only a slot up to one carrying the
+       bench); with eight heads in turn bursts of 3, 4 and 12 zero 5, 9 and
+       13. Releases 1.0 to 1.6 released only a slot up to one carrying the
        row's tag, which locked after two lost pixel rows; releases 1.4.1,
        1.5.1 and 1.6.1 carry the rule above.
      - errors, resets, lost_rows_min, lost_rows_one, lost_rows_two,
-       lost_bursts, lost_bursts_heads (releases 1.4.1, 1.5.1, 1.6.1)
+       lost_bursts, lost_bursts_heads, one_beat_rows (releases 1.4.1,
+       1.5.1, 1.6.1)
    * - 13
      - SRAMs read again on every idle cycle are clocked at the full rate at
        one beat in four, about 32 mW, so the 40% partial-load target cannot

@@ -942,9 +942,9 @@ frozen check holds, and answers with the same ID, 0x464C0102, so the ID does
 not tell a repaired release from its release. Every section above holds
 for release 1.4.1 with release 1.4's figures, and sections 16 and 17 for
 releases 1.5.1 and 1.6.1, with the figures of the table below in place of
-theirs. The views are made by `make r141-views`, `r151-views` and
-`r161-views` in ``build/r141``, ``build/r151`` and ``build/r161`` under the
-names of section 9.
+theirs. The views are made by `make r141e-views`, `r151e-views` and
+`r161e-views` in ``build/r141e``, ``build/r151e`` and ``build/r161e`` under
+the names of section 9.
 
 A top level that gives the block bursts of lost pixel rows gets its rows
 computed again after them (specification, section 5.3): with the rows of
@@ -953,7 +953,8 @@ it, from the minimum lead to two rows ahead, and the calibration stream is
 never held for good. For bursts of 1 to 8 rows the bench zeroes 1, 1, 1,
 1, 2, 2, 3 and 3 rows at fixed leads and 1, 1, 1, 2, 2, 3, 3 and 4 with a
 calibration source that waits for the pixel row before each row; with the
-rows of eight heads in turn, bursts of 3, 4 and 12 zero 4, 7 and 8 rows.
+rows of eight heads in turn, every head at row 2045 first and the burst
+starting at head 0's row 2047, bursts of 3, 4 and 12 zero 5, 9 and 13 rows.
 Releases 1.0 to 1.6 stop both streams for good after two lost pixel rows
 with calibration one row ahead, or three at any lead, until core_rst_n. A top level that stops a
 head's pixel rows should stop its calibration rows too, since each

@@ -253,9 +253,10 @@ its first beat's tag differs from its slot's tag.
   at the third, R alone becomes empty.
 * While the pixel row in progress, or the last one, is out of step, a
   calibration row in another slot than R whose row is behind is dropped, at
-  its first beat or while it fills. Its slot is never read and empties when
-  the row ends. Between pixel rows the reader steps over a dropped slot to
-  the next one.
+  its first beat or while it fills, and a row of one beat also at the second
+  edge after its beat. Its slot is never read and empties when the row ends,
+  a row of one beat at once. Between pixel rows the reader steps over a
+  dropped slot to the next one.
 * Between pixel rows, while the last one is out of step, a read slot R
   whose row is behind is released, and the reader steps over it, once a
   later slot holds a calibration row that is not dropped, from the second
@@ -294,8 +295,9 @@ bursts of 1 to 8 rows the bench zeroes 1, 1, 1, 1, 2, 2, 3 and 3 rows with
 calibration offered 258, 400 or 512 cycles before each pixel row's nominal
 start, and 1, 1, 1, 2, 2, 3, 3 and 4 rows with a source that sends each
 calibration row once the pixel row before it, or a later one, has started
-(bench test lost_bursts). With the rows of eight heads in turn, bursts of
-3, 4 and 12 lost rows zero 4, 7 and 8 rows at those leads
+(bench test lost_bursts). With the rows of eight heads in turn, every head
+at row 2045 first and the burst starting at head 0's row 2047, bursts of 3,
+4 and 12 lost rows zero 5, 9 and 13 rows at those leads and with that source
 (lost_bursts_heads), since a late calibration row of a head passes only
 once that head's next pixel row has started. The pixel stream waits for its
 slots meanwhile.
@@ -1158,6 +1160,10 @@ Release    Repairs             Outline (die)                Start utilization
 1.5.1      1.5                 414.126 x 71.280 um          64.9%
 1.6.1      1.6 (derivative)    244.026 x 120.960 um         63.6%
 =========  ==================  ===========================  =====================
+
+Each layout was routed without the drop of a one-beat calibration row at
+the second edge after its beat (section 5.3), which a change of its cells
+and wires then added, keeping the rest of the layout.
 
 The slots' outlines are fixed, so the start follows the netlist. Release
 1.0's rule of 62% (section 12) gave the outline of releases 1.0 and 1.1,

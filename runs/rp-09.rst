@@ -63,6 +63,10 @@ S      a passed row in the read slot is dropped    1 for every burst of 1 to    
        while a later row fills, then reads it
 =====  ==========================================  ============================  =====================================
 
+The eight-head figures above (4, 7 and 8) are the simulator's reading of
+an RTL that read the drop term before writing it; the netlists give 5, 9
+and 13 (run record rp-13, section 2).
+
 Form 3 is the rule of the block specification, section 5.3. Forms S and 4
 leave the pixel row waiting for a calibration row that a source paced by
 the pixel rows sends only once that pixel row has started; the row
