@@ -168,11 +168,14 @@ $(foreach release,$(REPAIR_RELEASES) $(REPAIR_CHANGES),$(eval $(call repair_rele
 
 # The sums are those of each layout before the change (rp-09, rp-10 and
 # rp-11) and of each release's changed layout (run record rp-13)
-$(addsuffix -fingerprint-check,$(REPAIR_RELEASES)): %-fingerprint-check: %-synth %-final
+# One sub-make builds each folder: the final layout's rules make the
+# synthesized netlist first, and the views' rules the final layout, so the
+# sums follow the one target that builds them all
+$(addsuffix -fingerprint-check,$(REPAIR_RELEASES)): %-fingerprint-check: %-final
 	@sha256sum -c repair/release-$($*_NAME).sha256 \
 	  || { echo "$@: the rebuilt layout of release $($*_NAME) before the change differs from its record"; exit 1; }
 
-$(addsuffix -fingerprint-check,$(REPAIR_CHANGES)): %-fingerprint-check: %-synth %-final
+$(addsuffix -fingerprint-check,$(REPAIR_CHANGES)): %-fingerprint-check: %-views
 	@sha256sum -c repair/change-$($*_NAME).sha256 \
 	  || { echo "$@: the rebuilt release $($*_NAME) layout differs from its record"; exit 1; }
 
@@ -191,15 +194,15 @@ $(addsuffix -equiv,$(REPAIR_RELEASES) $(REPAIR_CHANGES)): %-equiv: %-views
 # checked by fingerprint first, and so is its frozen release's layout, with
 # which the frozen check compares the slot (release 1.3's layout holds
 # release 1.4's pins)
-signoff-1.4.1: r141-fingerprint-check r141e-fingerprint-check r141e-views base-fingerprint-check
+signoff-1.4.1: r141-fingerprint-check r141e-fingerprint-check base-fingerprint-check
 	@$(SIGNOFF) run signoff/fayette_lin_141.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_141; \
 	  status=$$?; $(MAKE) check-targets-r141 || exit 1; exit $$status
 
-signoff-1.5.1: r151-fingerprint-check r151e-fingerprint-check r151e-views power-fingerprint-check
+signoff-1.5.1: r151-fingerprint-check r151e-fingerprint-check power-fingerprint-check
 	@$(SIGNOFF) run signoff/fayette_lin_151.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_151; \
 	  status=$$?; $(MAKE) check-targets-r151 || exit 1; exit $$status
 
-signoff-1.6.1: r161-fingerprint-check r161e-fingerprint-check r161e-views m128-fingerprint-check
+signoff-1.6.1: r161-fingerprint-check r161e-fingerprint-check m128-fingerprint-check
 	@$(SIGNOFF) run signoff/fayette_lin_161.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fayette_lin_161; \
 	  status=$$?; $(MAKE) check-targets-r161 || exit 1; exit $$status
 
