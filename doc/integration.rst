@@ -960,67 +960,77 @@ with calibration one row ahead, or three at any lead, until core_rst_n. A top le
 head's pixel rows should stop its calibration rows too, since each
 calibration row of that head costs the pixel row that reads it.
 
-The table below gives the figures of each release's record layout and
+The table below gives the figures of each release's changed layout and its
 sign-off, in ps and mW, with release 1.4's, 1.5's and 1.6's beside them.
+Each repaired release's layout is its layout before the change (rp-09,
+rp-10 and rp-11) with the drop of one-beat rows and the tune stage of run
+record rp-13.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 1.4.1 (rp-09, rel-21)
+     - 1.4.1 (rp-13, rel-22)
      - 1.4 (full-15)
-     - 1.5.1 (rp-10, rel-20)
+     - 1.5.1 (rp-13, rel-22)
      - 1.5 (pw-11, so-power-05)
-     - 1.6.1 (rp-11, rel-20)
+     - 1.6.1 (rp-13, rel-22)
      - 1.6 (m128-01, rel-16)
    * - Sign-off verdict
      - PASS
      - PASS
-     - OPEN on power_mw, its standard cells and setup (so151-04)
+     - OPEN on power_mw and its standard cells
      - OPEN (the same two goals)
-     - OPEN on macro power (so161-04)
+     - OPEN on macro power and setup
      - OPEN (macro power)
    * - Setup at SS / hold at FF, sign-off
-     - +14.6 / +4.2
+     - +14.55 / +4.16
      - +24.1 / +5.3
-     - +14.1 / +2.1
+     - +16.4 / +2.2
      - +19.0 / +2.1
-     - +20.2 / +1.7
+     - +14.4 / +1.8
      - +20.7 / +1.9
    * - power_mw / standard cells in it, sign-off
-     - 81.51 / 46.14
+     - 81.46 / 46.09
      - 82.65 / 47.26
-     - 81.21 / 45.83
+     - 81.05 / 45.67
      - 80.92 / 45.55
-     - 62.95 / 45.13
+     - 62.96 / 45.14
      - 62.83 / 44.99
    * - Standard-cell power at full load, own scripts at TT
-     - 46.92
+     - 46.87
      - 48.01
-     - 46.53
+     - 46.38
      - 46.26
      - 45.83
      - 45.70
    * - One beat in four / idle, of full load
-     - 37.2% / 14.2%
+     - 37.2% / 14.1%
      - 37.2% / 14.3%
-     - 35.4% / 9.8%
+     - 35.5% / 9.8%
      - 35.2% / 9.9%
-     - 35.4% / 9.8%
+     - 35.5% / 9.8%
      - 34.7% / 9.5%
+   * - Standard-cell leakage at TT, own scripts
+     - -
+     - 0.131
+     - 0.090
+     - 0.080
+     - 0.107
+     - 0.081
    * - Cells synthesized / cell area (um2)
-     - 53,854 / 10,176
+     - 53,545 / 10,190
      - 52,881 / 10,149
-     - 54,377 / 10,268
+     - 54,410 / 10,278
      - 53,876 / 10,143
-     - 54,176 / 10,275
+     - 54,245 / 10,286
      - 54,139 / 10,195
    * - Wire length (um)
-     - 368,393
+     - 370,352
      - 369,620
-     - 376,304
+     - 377,797
      - 371,305
-     - 369,149
+     - 370,856
      - 365,318
    * - Starting utilization
      - 64.7%
@@ -1032,12 +1042,13 @@ sign-off, in ps and mW, with release 1.4's, 1.5's and 1.6's beside them.
 
 Sign-off figures are from runs/signoff.csv and each run's report; the
 power by the own scripts is `make check-targets-r141` and so on, at TT on
-the bench's windows (tg-r141-03, tg-r151-02 and tg-r161-05). Releases
-1.5.1's and 1.6.1's verdicts are those of a second sign-off of the same
-layouts after their goals were listed in tb/pending (rel-20 gave the same
-figures). Release 1.5.1's setup misses its goal by 0.9 ps on out_tready
-into the output FIFO's clock gates, and its full-load cell power is 0.27
-mW above release 1.5's.
+the bench's windows (tg-r141-05, tg-r151-03 and tg-r161-06). The layouts
+before the change read, in the same order: setup +14.57, +14.1 and +20.2
+ps, hold +4.16, +2.1 and +1.7 ps, power_mw 81.51, 81.21 and 62.95 mW,
+46.92, 46.53 and 45.83 mW at full load, and 0.128 and 0.107 mW of leakage
+for releases 1.5.1 and 1.6.1. Release 1.6.1's setup misses its goal by 0.6
+ps on pix_tvalid into the lanes' ready copies, and release 1.5.1's
+full-load cell power is 0.12 mW above release 1.5's.
 
 19. Open items
 ==============
@@ -1055,7 +1066,7 @@ mW above release 1.5's.
 * Only the SS model has been compared with flat timing, on 19 ports. The FF
   model and hold at FF are not compared.
 * The power is given at the typical corner only.
-* Releases 1.5.1 and 1.6.1 draw more standard-cell power at full load
-  than the goal of 46.26 mW (46.57 and 47.06 mW by the own scripts, where
-  releases 1.5 and 1.6 draw 46.26 and 45.70 mW), and release 1.6.1 more standard-cell leakage (0.110 mW against
-  0.10 mW); their sign-off power goals stay open (section 18).
+* Release 1.5.1 draws more standard-cell power at full load than the goal
+  of 46.26 mW (46.38 mW by the own scripts), and release 1.6.1 more
+  standard-cell leakage (0.107 mW against 0.10 mW) and has +14.4 ps of
+  setup against +15 ps; their sign-off power goals stay open (section 18).

@@ -1407,6 +1407,106 @@ in this folder, named after the run.
      - -
      - -
      - rp-09.rst
+   * - rp-13
+     - f9e1c6f
+     - the one-beat drop put into rp-09, rp-10 and rp-11 by a change of the routed layouts, and each tuned; flow setup/hold 1.4.1 +11.07/+7.98, 1.5.1 +15.78/+3.59, 1.6.1 +16.64/+3.56
+     - +11.07
+     - 0
+     - +3.56
+     - -
+     - 0
+     - -
+     - rp-13.rst
+   * - rp-14
+     - f9e1c6f
+     - release 1.5.1's mended RTL laid out anew from release 1.5's registers: stopped at global route on scan_out[6]
+     - -28.6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-13.rst
+   * - so141-05
+     - f9e1c6f
+     - sign-off of 1.4.1's changed layout before its tune stage, working checkout: SIGNOFF PASS (30)
+     - +14.55
+     - 0
+     - +4.16
+     - -
+     - 0
+     - -
+     - rp-13.rst
+   * - so151-05
+     - f9e1c6f
+     - sign-off of 1.5.1's changed and tuned layout, working checkout: goals only (setup row left in tb/pending)
+     - +16.4
+     - 0
+     - +2.2
+     - -
+     - 0
+     - -
+     - rp-13.rst
+   * - so161-05
+     - f9e1c6f
+     - sign-off of 1.6.1's changed and tuned layout, working checkout: goals only, setup +14.4 ps against +15
+     - +14.4
+     - 0
+     - +1.8
+     - -
+     - 0
+     - -
+     - rp-13.rst
+   * - rel-22
+     - 47612c5, 0239669
+     - release run of 1.4.1, 1.5.1 and 1.6.1 on a fresh clone: every sum matched; 1.4.1 SIGNOFF PASS (29), 1.5.1 and 1.6.1 SIGNOFF OPEN (28) on their listed goals
+     - +14.55
+     - 0
+     - +1.8
+     - -
+     - 0
+     - -
+     - rp-13.rst
+   * - tg-r141-05
+     - 47612c5
+     - target scripts of 1.4.1 in rel-22: every script passed, idle 14.1%, one beat in four 37.2% of 46.87 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-13.rst
+   * - tg-r151-03
+     - 0239669
+     - target scripts of 1.5.1 in rel-22: leakage 0.090 mW, idle 9.8%, one beat in four 35.5% passed; full-load cell power 46.38 mW failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-13.rst
+   * - tg-r161-06
+     - 0239669
+     - target scripts of 1.6.1 in rel-22: leakage 0.107 mW failed; idle 9.8%, one beat in four 35.5%, 45.83 mW at full load passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-13.rst
+   * - ci-31
+     - 47612c5
+     - CI on a fresh clone, empty HOME: passed in 36 minutes beside rel-22
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-13.rst
 
 WNS and hold are the flow's own reports for layout runs and sign-off's
 figures (worst over both modes and corners) for sign-off runs. Area is the
@@ -1483,3 +1583,9 @@ release 1.4.1 on rp-09, with tg-r141-04, tg-r151-02 and tg-r161-05 their
 target scripts; so151-04 and so161-04 ran the sign-offs of releases 1.5.1
 and 1.6.1 again in rel-20's clone with the tb/pending that the next
 commit holds, which lists what each misses.
+rp-13 is the change of rp-09, rp-10 and rp-11 for the drop of one-beat
+rows, with each release's tune stage, and rp-14 a new layout of release
+1.5.1's mended RTL, set aside at global route. so141-05 to so161-05 ran in
+the working checkout, rel-22 is the release run of the changed layouts,
+with tg-r141-05, tg-r151-03 and tg-r161-06 its target scripts, and ci-31
+a CI run on a fresh clone.

@@ -144,10 +144,35 @@ over 57 ps of slack LVT (repair/tune_1.6.1.tcl).
 6. Sign-off
 ===========
 
-The figures below are sign-off's in the working checkout (so141-05,
-so151-05, so161-05, each with `make signoff-1.4.1` and so on after the
-layouts were built there) and the own target scripts after them; the
-release run's figures are in runs/signoff.csv and the README.
+Release run rel-22 (a fresh clone of 47612c5, moved on to 0239669 for
+releases 1.5.1 and 1.6.1) rebuilt every layout against its sums and signed
+off the changed layouts; the own target scripts followed (tg-r141-05,
+tg-r151-03, tg-r161-06). Sign-off at SS and FF, in ps and mW, with the
+layouts before the change (rel-20, rel-21):
+
+======================  ==================  ==================  ==================
+Figure                  1.4.1               1.5.1               1.6.1
+======================  ==================  ==================  ==================
+Verdict                 PASS (29)           OPEN (28), power    OPEN (28), macro
+                                            goals               power and setup
+Setup / hold            +14.55 / +4.16      +16.4 / +2.2        +14.4 / +1.8
+  before                +14.57 / +4.16      +14.1 / +2.1        +20.2 / +1.7
+power_mw / std. cells   81.46 / 46.09       81.05 / 45.67       62.96 / 45.14
+  before                81.51 / 46.14       81.21 / 45.83       62.95 / 45.13
+Full load (own, TT)     46.87               46.38               45.83
+  before                46.92               46.53               45.83
+Quarter / idle          37.2% / 14.1%       35.5% / 9.8%        35.5% / 9.8%
+  before                37.2% / 14.2%       35.4% / 9.8%        35.4% / 9.8%
+Leakage at TT (own)     -                   0.090               0.107
+  before                -                   0.128               0.107
+======================  ==================  ==================  ==================
+
+rel-22's first make built releases 1.5.1's and 1.6.1's changed layouts in
+two sub-makes at once (synthesis beside the final layout), and one plan
+read a netlist being written; 0239669 builds each folder in one sub-make,
+and the rebuilt layouts matched their sums. In the working checkout,
+so141-05, so151-05 and so161-05 signed off the layouts before the tune
+stages were final and gave the same timing for releases 1.5.1 and 1.6.1.
 
 7. Not checked
 ==============

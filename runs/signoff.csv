@@ -25,18 +25,18 @@ fayette_lin_141,bench_latency_cycles,17
 fayette_lin_141,bench_pixels_per_cycle,8
 fayette_lin_141,bench_steady_from_ns,756.521
 fayette_lin_141,bench_steady_to_ns,4441.78
-fayette_lin_141,cell_area_um2,10175.9
+fayette_lin_141,cell_area_um2,10190.3
 fayette_lin_141,core_area_um2,27440.6
 fayette_lin_141,die_area_um2,29518.9
 fayette_lin_141,excepted_endpoints,0
 fayette_lin_141,exceptions,1
-fayette_lin_141,hold_slack_ns,0.004155
+fayette_lin_141,hold_slack_ns,0.004162
 fayette_lin_141,period_ns,0.625
-fayette_lin_141,power_mw,81.5104
-fayette_lin_141,setup_slack_ns,0.014565
-fayette_lin_141,synth_cells,53854
+fayette_lin_141,power_mw,81.4634
+fayette_lin_141,setup_slack_ns,0.014552
+fayette_lin_141,synth_cells,53545
 fayette_lin_141,timed_endpoints,73883
-fayette_lin_141,wire_length_um,368393
+fayette_lin_141,wire_length_um,370352
 fayette_lin_151,bench_cycles,7266
 fayette_lin_151,bench_idle_from_ns,393.441
 fayette_lin_151,bench_idle_to_ns,4303.44
@@ -44,19 +44,19 @@ fayette_lin_151,bench_latency_cycles,17
 fayette_lin_151,bench_pixels_per_cycle,8
 fayette_lin_151,bench_steady_from_ns,756.521
 fayette_lin_151,bench_steady_to_ns,4441.78
-fayette_lin_151,cell_area_um2,10268.2
+fayette_lin_151,cell_area_um2,10278.4
 fayette_lin_151,core_area_um2,27440.6
 fayette_lin_151,die_area_um2,29518.9
 fayette_lin_151,excepted_endpoints,0
 fayette_lin_151,exceptions,1
-fayette_lin_151,hold_slack_ns,0.002114
+fayette_lin_151,hold_slack_ns,0.002177
 fayette_lin_151,period_ns,0.625
-fayette_lin_151,power_mw,81.2077
-fayette_lin_151,setup_slack_ns,0.014118
-fayette_lin_151,standard_cell_power_mw,45.831
-fayette_lin_151,synth_cells,54377
+fayette_lin_151,power_mw,81.0483
+fayette_lin_151,setup_slack_ns,0.016401
+fayette_lin_151,standard_cell_power_mw,45.6716
+fayette_lin_151,synth_cells,54410
 fayette_lin_151,timed_endpoints,74162
-fayette_lin_151,wire_length_um,376304
+fayette_lin_151,wire_length_um,377797
 fayette_lin_161,bench_cycles,7266
 fayette_lin_161,bench_idle_from_ns,393.441
 fayette_lin_161,bench_idle_to_ns,4303.44
@@ -64,19 +64,19 @@ fayette_lin_161,bench_latency_cycles,17
 fayette_lin_161,bench_pixels_per_cycle,8
 fayette_lin_161,bench_steady_from_ns,756.521
 fayette_lin_161,bench_steady_to_ns,4441.78
-fayette_lin_161,cell_area_um2,10274.5
+fayette_lin_161,cell_area_um2,10285.7
 fayette_lin_161,core_area_um2,27959.3
 fayette_lin_161,die_area_um2,29517.4
 fayette_lin_161,excepted_endpoints,0
 fayette_lin_161,exceptions,1
-fayette_lin_161,hold_slack_ns,0.001736
+fayette_lin_161,hold_slack_ns,0.00183
 fayette_lin_161,period_ns,0.625
-fayette_lin_161,power_mw,62.954
-fayette_lin_161,setup_slack_ns,0.020176
-fayette_lin_161,standard_cell_power_mw,45.1332
-fayette_lin_161,synth_cells,54176
+fayette_lin_161,power_mw,62.9595
+fayette_lin_161,setup_slack_ns,0.014405
+fayette_lin_161,standard_cell_power_mw,45.1386
+fayette_lin_161,synth_cells,54245
 fayette_lin_161,timed_endpoints,74056
-fayette_lin_161,wire_length_um,369149
+fayette_lin_161,wire_length_um,370856
 fayette_lin_1g6,bench_cycles,7266
 fayette_lin_1g6,bench_idle_from_ns,393.441
 fayette_lin_1g6,bench_idle_to_ns,4303.44
