@@ -169,12 +169,14 @@ if {$tune_routed_repair} {
 # ----------------------------------------------------------------------------
 
 # Logic cells on paths from the named input ports that end below the margin
-# take their SLVT twin, which keeps footprint and wires
+# take their SLVT twin, which keeps footprint and wires; "*" names every
+# start point, registers included
 set faster 0
 if {[llength $tune_faster_ports]} {
+  set faster_from [expr {$tune_faster_ports eq "*" ? {} : [list -from [get_ports $tune_faster_ports -filter "direction == input"]]}]
   for {set round 1} {$round <= 3} {incr round} {
     set round_faster 0
-    foreach path [find_timing_paths -from [get_ports $tune_faster_ports -filter "direction == input"] -path_delay max \
+    foreach path [find_timing_paths {*}$faster_from -path_delay max \
                     -group_path_count 1000 -endpoint_path_count 1 -slack_max $tune_faster_margin] {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
@@ -199,7 +201,7 @@ if {[llength $tune_faster_ports]} {
     }
   }
 }
-puts [format "tune: %d cells on port paths below %.1f ps to SLVT, setup %.2f ps, hold %.2f ps" \
+puts [format "tune: %d cells on paths below %.1f ps to SLVT, setup %.2f ps, hold %.2f ps" \
   $faster $tune_faster_margin [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # ----------------------------------------------------------------------------

@@ -10,16 +10,18 @@
 # ----------------------------------------------------------------------------
 
 # The change met the layout's own margins, so no edit or routed repair
-# follows it. Logic cells with over 57 ps of setup slack at SS give their
-# SLVT up, which takes back the change's own power; flops keep theirs, since
-# the tree was balanced for their clock pins, and the scan enable tree keeps
-# its cells (run record rp-13, section 3).
+# follows it. Logic cells on the paths that end below 12 ps by the flow
+# (lanes 4's and 5's, through RVT and LVT cells) take their SLVT twin.
+# Logic cells with over 57 ps of setup slack at SS give their SLVT up,
+# which takes back the change's own power; flops keep theirs, since the
+# tree was balanced for their clock pins, and the scan enable tree keeps
+# its cells (run record rp-13, sections 3 and 5).
 set tune_clones           {}
 set tune_moves            {}
 set tune_routed_repair    0
 set tune_scan_hold_margin 0.0
-set tune_faster_ports     {}
-set tune_faster_margin    0.0
+set tune_faster_ports     *
+set tune_faster_margin    12.0
 
 set tune_scan_enable_vt    ""
 set tune_scan_enable_slew 250.0
