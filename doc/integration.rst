@@ -970,39 +970,39 @@ record rp-13.
    :header-rows: 1
 
    * - Figure
-     - 1.4.1 (rp-13, rel-22)
+     - 1.4.1 (rp-13, rel-23)
      - 1.4 (full-15)
-     - 1.5.1 (rp-13, rel-22)
+     - 1.5.1 (rp-13, rel-23)
      - 1.5 (pw-11, so-power-05)
-     - 1.6.1 (rp-13, rel-22)
+     - 1.6.1 (rp-13, rel-23)
      - 1.6 (m128-01, rel-16)
    * - Sign-off verdict
      - PASS
      - PASS
      - OPEN on power_mw and its standard cells
      - OPEN (the same two goals)
-     - OPEN on macro power and setup
+     - OPEN on macro power
      - OPEN (macro power)
    * - Setup at SS / hold at FF, sign-off
-     - +14.55 / +4.16
+     - +16.70 / +4.16
      - +24.1 / +5.3
      - +16.4 / +2.2
      - +19.0 / +2.1
-     - +14.4 / +1.8
+     - +16.0 / +1.8
      - +20.7 / +1.9
    * - power_mw / standard cells in it, sign-off
      - 81.46 / 46.09
      - 82.65 / 47.26
      - 81.05 / 45.67
      - 80.92 / 45.55
-     - 62.96 / 45.14
+     - 62.88 / 45.06
      - 62.83 / 44.99
    * - Standard-cell power at full load, own scripts at TT
      - 46.87
      - 48.01
      - 46.38
      - 46.26
-     - 45.83
+     - 45.76
      - 45.70
    * - One beat in four / idle, of full load
      - 37.2% / 14.1%
@@ -1016,7 +1016,7 @@ record rp-13.
      - 0.131
      - 0.090
      - 0.080
-     - 0.107
+     - 0.095
      - 0.081
    * - Cells synthesized / cell area (um2)
      - 53,545 / 10,190
@@ -1042,13 +1042,14 @@ record rp-13.
 
 Sign-off figures are from runs/signoff.csv and each run's report; the
 power by the own scripts is `make check-targets-r141` and so on, at TT on
-the bench's windows (tg-r141-05, tg-r151-03 and tg-r161-06). The layouts
+the bench's windows (tg-r141-06, tg-r151-04 and tg-r161-07). The layouts
 before the change read, in the same order: setup +14.57, +14.1 and +20.2
 ps, hold +4.16, +2.1 and +1.7 ps, power_mw 81.51, 81.21 and 62.95 mW,
 46.92, 46.53 and 45.83 mW at full load, and 0.128 and 0.107 mW of leakage
-for releases 1.5.1 and 1.6.1. Release 1.6.1's setup misses its goal by 0.6
-ps on pix_tvalid into the lanes' ready copies, and release 1.5.1's
-full-load cell power is 0.12 mW above release 1.5's.
+for releases 1.5.1 and 1.6.1. Release 1.6.1's setup meets its goal of +15
+ps but stays 4.2 ps below rp-11's on pix_tvalid into lane 0's ready copy,
+whose path now passes the drop's gates, and release 1.5.1's full-load cell
+power is 0.12 mW above release 1.5's.
 
 19. Open items
 ==============
@@ -1067,6 +1068,5 @@ full-load cell power is 0.12 mW above release 1.5's.
   model and hold at FF are not compared.
 * The power is given at the typical corner only.
 * Release 1.5.1 draws more standard-cell power at full load than the goal
-  of 46.26 mW (46.38 mW by the own scripts), and release 1.6.1 more
-  standard-cell leakage (0.107 mW against 0.10 mW) and has +14.4 ps of
-  setup against +15 ps; their sign-off power goals stay open (section 18).
+  of 46.26 mW (46.38 mW by the own scripts); the sign-off power goals of
+  releases 1.5.1 and 1.6.1 stay open (section 18).

@@ -1408,9 +1408,9 @@ in this folder, named after the run.
      - -
      - rp-09.rst
    * - rp-13
-     - f9e1c6f
-     - the one-beat drop put into rp-09, rp-10 and rp-11 by a change of the routed layouts, and each tuned; flow setup/hold 1.4.1 +11.07/+7.98, 1.5.1 +15.78/+3.59, 1.6.1 +16.64/+3.56
-     - +11.07
+     - f9e1c6f, 9a1577e
+     - the one-beat drop put into rp-09, rp-10 and rp-11 by a change of the routed layouts, and each tuned (1.4.1 and 1.6.1 tuned again at 9a1577e); flow setup/hold 1.4.1 +13.39/+7.98, 1.5.1 +15.78/+3.59, 1.6.1 +16.65/+3.56
+     - +13.39
      - 0
      - +3.56
      - -
@@ -1500,6 +1500,96 @@ in this folder, named after the run.
    * - ci-31
      - 47612c5
      - CI on a fresh clone, empty HOME: passed in 36 minutes beside rel-22
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-13.rst
+   * - ci-32
+     - a89ac48
+     - CI on a fresh clone, empty HOME: passed in 33 minutes, 5.3 GB in build/; the CI run on record before it had failed on a full disk
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-13.rst
+   * - so161-06
+     - a89ac48
+     - slack check of 1.6.1 tuned with SLVT twins on pix_tvalid paths below 20 ps and the recovery of before, trial folder
+     - +15.95
+     - 0
+     - +1.83
+     - -
+     - -
+     - -
+     - rp-13.rst
+   * - so161-07
+     - a89ac48
+     - slack check of 1.6.1 tuned with those twins and recovery down to 8 ps steps above 20 ps, trial folder (equal to 9a1577e's layout); own leakage 0.0947 mW on rel-22's activity
+     - +16.01
+     - 0
+     - +1.83
+     - -
+     - -
+     - -
+     - rp-13.rst
+   * - so141-06
+     - a89ac48
+     - slack check of 1.4.1 tuned with SLVT twins on paths below 12 ps, trial folder (equal to 9a1577e's layout)
+     - +16.70
+     - 0
+     - +4.16
+     - -
+     - -
+     - -
+     - rp-13.rst
+   * - rel-23
+     - 77c5238
+     - release run of 1.4.1, 1.5.1 and 1.6.1 on a fresh clone: every sum matched; 1.4.1 SIGNOFF PASS (29), 1.5.1 SIGNOFF OPEN (28) on its power goals, 1.6.1 SIGNOFF OPEN (28) on macro power
+     - +16.0
+     - 0
+     - +1.8
+     - -
+     - 0
+     - -
+     - rp-13.rst
+   * - tg-r141-06
+     - 77c5238
+     - target scripts of 1.4.1 in rel-23: every script passed, idle 14.1%, one beat in four 37.2% of 46.87 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-13.rst
+   * - tg-r151-04
+     - 77c5238
+     - target scripts of 1.5.1 in rel-23: leakage 0.090 mW, idle 9.8%, one beat in four 35.5% passed; full-load cell power 46.38 mW failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-13.rst
+   * - tg-r161-07
+     - 77c5238
+     - target scripts of 1.6.1 in rel-23: every script passed, leakage 0.095 mW, idle 9.8%, one beat in four 35.5%, 45.76 mW at full load
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rp-13.rst
+   * - ci-33
+     - 77c5238
+     - CI on a fresh clone, empty HOME: passed in 26 minutes beside rel-23; flow setup of the changed main line +13.39 ps
      - -
      - -
      - -

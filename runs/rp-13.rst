@@ -126,53 +126,105 @@ ps), and gives 1,398 SLVT cells, flops included, LVT where their setup
 slack exceeds 17 ps by a step of 60 to 8 ps, taking back 595 that fell
 below it or lost hold. The flow reads +15.78 / +3.59 ps after it.
 
-5. Release 1.6.1
-================
+5. Releases 1.6.1 and 1.4.1: the paths that sign-off reads worst
+=================================================================
 
 The change's repair of release 1.6.1 ended pix_tvalid's paths into the
 lanes' ready copies at +16.25 ps by the flow, where they had more than
 +17.3 ps, and sign-off read them at +14.4 ps (lane 1), against +20.2 ps
-for rp-11. Three ways did not raise them: the change's repair with 96
-release cells freed over three rounds, the tune stage's routed repair at
-17 ps (+16.66 ps), and SLVT twins for the cells on input port paths below
-23 ps (75 cells, +16.60 ps): the path's 14 cells were SLVT already, the
-new logic ends in an AO22 of 38 ps, and the lane's register is clocked 44
-ps before the mean. The tune stage of release 1.6.1 keeps the routed
-repair, which takes the scan hold to 3.5 ps, and gives 89 SLVT cells with
-over 57 ps of slack LVT (repair/tune_1.6.1.tcl).
+for rp-11. Three ways, each judged by the flow's worst slack, did not
+raise that figure: the change's repair with 96 release cells freed over
+three rounds, the tune stage's routed repair at 17 ps (+16.66 ps), and
+SLVT twins for the cells on input port paths below 23 ps (75 cells, +16.60
+ps). The flow's worst path is lane 0's, whose 14 cells are SLVT already
+and whose new logic ends in an AO22 of 38 ps; sign-off's is lane 1's.
+
+A fourth way was judged by sign-off's own paths. The flow reads lane 1's
+ready copy at +19.22 ps and sign-off at +14.4 ps: the same cells, with
+4.3 ps more of data delay on sign-off's extraction, spread over the path's
+eleven stages, and 0.9 ps more of capture latency. The path runs through
+an RVT AND2x2 (g_lane[1].u_lane._4567_, 51.7 ps at SS) and an LVT
+inverter behind the input buffer. The tune stage now gives the logic
+cells on pix_tvalid's paths below 20 ps by the flow their SLVT twin (11
+cells), and takes SLVT cells to LVT only where they keep 20 ps, 3 ps
+above the routed repair's margin, in steps of 60 to 8 ps (1,075 cells,
+against 89 before), for the standard-cell leakage, which rp-11 had left
+at 0.107 mW against 0.10. Sign-off's slack check on that layout (so161-07)
+read +16.01 ps, lane 0's ready copy now worst, and hold +1.83 ps; the same
+SLVT twins with the recovery as before (so161-06) read +15.95 ps. The
+own power classes on the tuned layout with rel-22's activity, whose nets
+the threshold swaps leave as they are, read 0.0947 mW of standard-cell
+leakage (0.0700 mW in SLVT cells) and 45.76 mW at full load, against
+0.1071 and 45.83 mW.
+
+Release 1.4.1's tune stage gives the logic on paths below 12 ps by the
+flow its SLVT twin (10 cells, lanes 4 and 5). The flow reads them at
++11.07 and +11.41 ps and sign-off at +16.5 and +14.55 ps; lane 4's worst
+path ended in an RVT XNOR2x2 of 54 ps behind three LVT gates. Sign-off's
+slack check (so141-06) read +16.70 ps against +14.55 ps, hold +4.16 ps
+as before, and the own power classes on rel-22's activity 82.263 mW in
+all against 82.262 mW. The make rules rebuilt both tuned layouts in the
+release folders equal, byte for byte, to the trials, and release 1.5.1's
+equal to its sums.
 
 6. Sign-off
 ===========
 
-Release run rel-22 (a fresh clone of 47612c5, moved on to 0239669 for
-releases 1.5.1 and 1.6.1) rebuilt every layout against its sums and signed
-off the changed layouts; the own target scripts followed (tg-r141-05,
-tg-r151-03, tg-r161-06). Sign-off at SS and FF, in ps and mW, with the
-layouts before the change (rel-20, rel-21):
+Release run rel-23 (a fresh clone of 77c5238) rebuilt every layout against
+its sums and signed off the changed and tuned layouts; the own target
+scripts followed (tg-r141-06, tg-r151-04, tg-r161-07). Release 1.5.1's
+layout is the one that rel-22 signed off (a fresh clone of 47612c5, moved
+on to 0239669), and gave the same figures. Sign-off at SS and FF, in ps
+and mW, with the layouts before the change (rel-20, rel-21):
 
 ======================  ==================  ==================  ==================
 Figure                  1.4.1               1.5.1               1.6.1
 ======================  ==================  ==================  ==================
 Verdict                 PASS (29)           OPEN (28), power    OPEN (28), macro
-                                            goals               power and setup
-Setup / hold            +14.55 / +4.16      +16.4 / +2.2        +14.4 / +1.8
+                                            goals               power
+Setup / hold            +16.70 / +4.16      +16.4 / +2.2        +16.0 / +1.8
   before                +14.57 / +4.16      +14.1 / +2.1        +20.2 / +1.7
-power_mw / std. cells   81.46 / 46.09       81.05 / 45.67       62.96 / 45.14
+power_mw / std. cells   81.46 / 46.09       81.05 / 45.67       62.88 / 45.06
   before                81.51 / 46.14       81.21 / 45.83       62.95 / 45.13
-Full load (own, TT)     46.87               46.38               45.83
+Full load (own, TT)     46.87               46.38               45.76
   before                46.92               46.53               45.83
 Quarter / idle          37.2% / 14.1%       35.5% / 9.8%        35.5% / 9.8%
   before                37.2% / 14.2%       35.4% / 9.8%        35.4% / 9.8%
-Leakage at TT (own)     -                   0.090               0.107
+Leakage at TT (own)     -                   0.090               0.095
   before                -                   0.128               0.107
 ======================  ==================  ==================  ==================
 
-rel-22's first make built releases 1.5.1's and 1.6.1's changed layouts in
-two sub-makes at once (synthesis beside the final layout), and one plan
-read a netlist being written; 0239669 builds each folder in one sub-make,
-and the rebuilt layouts matched their sums. In the working checkout,
+The verdicts and open goals of rel-23, as sign-off printed them (the
+reasons of the open goals cut short)::
+
+  SIGNOFF PASS fayette_lin_141: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  OPEN  goals        4 of 6 items passed, 0 s
+          fail power_mw: 81.048 (at most 77.8) [open: ...]
+          fail standard_cell_power_mw: 45.672 (at most 42.5) [open: ...]
+  SIGNOFF OPEN fayette_lin_151 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+  OPEN  goals        7 of 8 items passed, 0 s
+          fail macro_power_mw: 17.821 (at most 17.7) [open: ...]
+  SIGNOFF OPEN fayette_lin_161 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+and of its target scripts for release 1.6.1::
+
+  pass standard-cell leakage at TT 0.0947 mW (goal 0.10 mW; R 0.0068, L 0.0178, SL 0.0700), SRAMs 0.7734 mW apart
+  pass standard-cell power at full load, TT 45.762 mW (goal 46.26 mW), SRAMs 17.837 mW apart
+  check-targets-r161: every script passed
+
+rel-22 signed off releases 1.4.1's and 1.6.1's changed layouts before the
+tune stages of section 5: 1.4.1 SIGNOFF PASS at +14.55 / +4.16 ps, 81.4634
+mW and 46.872 mW at full load (rel-23: 81.4646 and 46.873 mW), 1.6.1
+SIGNOFF OPEN on macro power and setup at +14.4 / +1.8 ps, 62.96 mW, and by
+the own scripts 0.107 mW of leakage, 45.83 mW at full load and one beat in
+four at 16.29 mW (rel-23: 16.25 mW). Its first make built releases
+1.5.1's and 1.6.1's changed layouts in two sub-makes at once (synthesis
+beside the final layout), and one plan read a netlist being written;
+0239669 builds each folder in one sub-make. In the working checkout,
 so141-05, so151-05 and so161-05 signed off the layouts before the tune
 stages were final and gave the same timing for releases 1.5.1 and 1.6.1.
+The release run ended with make's exit status 2, from release 1.5.1's
+full-load cell power script alone.
 
 7. Not checked
 ==============

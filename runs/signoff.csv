@@ -32,8 +32,8 @@ fayette_lin_141,excepted_endpoints,0
 fayette_lin_141,exceptions,1
 fayette_lin_141,hold_slack_ns,0.004162
 fayette_lin_141,period_ns,0.625
-fayette_lin_141,power_mw,81.4634
-fayette_lin_141,setup_slack_ns,0.014552
+fayette_lin_141,power_mw,81.4646
+fayette_lin_141,setup_slack_ns,0.016703
 fayette_lin_141,synth_cells,53545
 fayette_lin_141,timed_endpoints,73883
 fayette_lin_141,wire_length_um,370352
@@ -71,9 +71,9 @@ fayette_lin_161,excepted_endpoints,0
 fayette_lin_161,exceptions,1
 fayette_lin_161,hold_slack_ns,0.00183
 fayette_lin_161,period_ns,0.625
-fayette_lin_161,power_mw,62.9595
-fayette_lin_161,setup_slack_ns,0.014405
-fayette_lin_161,standard_cell_power_mw,45.1386
+fayette_lin_161,power_mw,62.881
+fayette_lin_161,setup_slack_ns,0.01601
+fayette_lin_161,standard_cell_power_mw,45.0601
 fayette_lin_161,synth_cells,54245
 fayette_lin_161,timed_endpoints,74056
 fayette_lin_161,wire_length_um,370856
